@@ -1,0 +1,105 @@
+# Synthesis, place and route, simulation and equivalence commands, and the
+# rules that run them. The stage rules and their content stamps come from
+# flow/flow.mk, which includes this file.
+
+ifndef tools_mk_included
+tools_mk_included := 1
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+PYTHON ?= python3
+
+# Versions and scripts of the tools count among each stage's inputs.
+synth_version := $(shell $(SYNTH) --version)
+pnr_version := $(shell $(PNR) --version)
+equiv_version := $(shell $(EQUIV) --version)
+synth_tool_inputs := tools/synth.tcl
+equiv_tool_inputs := tools/drop_output.py
+constraints_tool_inputs := tools/check_constraints.tcl
+
+# Liberty at the slow corner, for the reference and the equivalence job
+kit_lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_slow_libs := $(foreach group,SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz \
+  AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz,\
+  $(kit_lib_dir)/asap7sc7p5t_$(group)) $(kit_lib_dir)/fakeram_256x128.lib $(kit_lib_dir)/fakeram_256x64.lib
+
+# synthesis
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
+	@echo "synthesis: $*"
+	@$(SYNTH) tools/synth.tcl $* $(BUILD)/$* $(FLOW_THREADS) > $(BUILD)/$*/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/synth.log; exit 1; }
+
+# A layout stage reads the previous stage's output and writes its own
+# database, DEF and netlist; a gate check that fails stops it.
+layout_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/$(3) FLOW_THREADS=$(FLOW_THREADS) \
+  $(PNR) -exit flow/stages/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+  || { grep -E 'ERROR|Error|^gate ' $(BUILD)/$(1)/$(2).log | tail -30; exit 1; }
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
+	@echo "floorplan: $*"
+	@$(call layout_run,$*,floorplan,synth.v)
+
+$(BUILD)/%/global_place.odb $(BUILD)/%/global_place.def $(BUILD)/%/global_place.v: $(BUILD)/%/global_place.inputs
+	@echo "global placement: $*"
+	@$(call layout_run,$*,global_place,floorplan.odb)
+
+$(BUILD)/%/place.odb $(BUILD)/%/place.def: $(BUILD)/%/place.inputs
+	@echo "detailed placement: $*"
+	@$(call layout_run,$*,place,global_place.odb)
+
+$(BUILD)/%/cts.odb $(BUILD)/%/cts.def: $(BUILD)/%/cts.inputs
+	@echo "clock tree: $*"
+	@$(call layout_run,$*,cts,place.odb)
+
+# The constraints of both modes are read on the placed design, and any
+# warning (a name that matches nothing, a command that fails) stops the run.
+# The SRAMs' one Liberty view is read for both corners, and checks that
+# name no corner take the first, both on purpose.
+$(BUILD)/%/constraints.checked: $(BUILD)/%/constraints.inputs
+	@echo "constraints: $*"
+	@for mode in func shift; do \
+	  FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_INPUT=$(BUILD)/$*/global_place.odb FLOW_THREADS=$(FLOW_THREADS) FLOW_MODE=$$mode \
+	    $(PNR) --no-guess --allow STA-1140 --allow STA-1556 -exit tools/check_constraints.tcl > $(BUILD)/$*/constraints_$$mode.log 2>&1 \
+	    || { grep -E 'ERROR|WARNING|Error' $(BUILD)/$*/constraints_$$mode.log | tail -30; exit 1; }; \
+	done
+	@touch $@
+
+# Equivalence of the stitched placement netlist with the RTL. The scan
+# outputs leave both sides and scan_en is held at 0. eqcheck wants a real
+# folder with its inputs one level down.
+$(BUILD)/%/equivalence/passed: $(BUILD)/%/equivalence.inputs
+	@echo "equivalence: $*"
+	@rm -rf $(BUILD)/$*/equivalence && mkdir -p $(BUILD)/$*/equivalence/in
+	@$(SYNTH) ref --top $* $(addprefix --lib ,$(kit_slow_libs)) $(addprefix --blackbox ,$(equivalence_boxes_$*)) \
+	  --remove-port scan_out --findings $(BUILD)/$*/equivalence/in/findings.txt \
+	  -o $(BUILD)/$*/equivalence/in/ref.v $(rtl_ordered) > $(BUILD)/$*/equivalence/ref.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/equivalence/ref.log; exit 1; }
+	@$(PYTHON) tools/drop_output.py $(BUILD)/$*/global_place.v scan_out $(BUILD)/$*/equivalence/in/net.v
+	@cp -r $(BUILD)/$*/stages $(BUILD)/$*/equivalence/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$*'"; \
+	   echo "verilog_design2_top: '$*'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(kit_slow_libs)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma) ,$(strip $(clocks_$*)))]"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "threads: $(FLOW_THREADS)"; \
+	   echo "report_json: 'report.json'"; } > $(BUILD)/$*/equivalence/job.yaml
+	@cd $$(realpath $(BUILD)/$*/equivalence) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -5 eqcheck.log; exit 1; }
+	@grep Verdict $(BUILD)/$*/equivalence/eqcheck.log | sed 's/.*Verdict/verdict/'
+	@touch $@
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+endif
