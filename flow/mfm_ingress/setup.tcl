@@ -1,0 +1,35 @@
+# Ingress partition settings
+
+set design mfm_ingress
+set clock_ports {clk}
+set black_boxes {}
+
+# cell flavours, LVT first; SLVT stays under the specification's 32%
+set cell_flavours {LVT}
+
+# outline: a strip over the top's full height, cells over the core
+set core_utilization 52
+
+# routing and supply layers
+set signal_layers M2-M6
+set clock_layers M5-M6
+set grid_top_layer M6
+
+# scan chains by clock domain (port bits), and their longest length
+set scan_chains {clk {0 1 2 3 4 5 6 7}}
+set scan_chain_limit 1000
+
+# partitions placed inside this level, with their views
+set block_lefs {}
+set block_libs_slow {}
+set block_libs_fast {}
+
+# The strip spans the top's core height; its width follows from the cells.
+set core_height 216.0
+set core_margin 1.08
+
+# placement
+set place_density 0.60
+set setup_margin 10
+set routing_adjustment 0.25
+set hold_margin 5

@@ -1,0 +1,24 @@
+# Global placement stage, with the scan chains and the gate checks
+
+source flow/common/load.tcl
+source flow/common/reports.tcl
+source flow/common/checks.tcl
+
+# first placement, for the chains
+global_placement -density $place_density -random_seed 1 -skip_io
+source flow/common/scan_stitch.tcl
+global_connect
+
+# timing-driven placement of the stitched design
+global_placement -density $place_density -random_seed 1 -skip_io -incremental -timing_driven
+
+# gate checks
+set folder $build_dir/reports
+gate constrained [unconstrained_faults $folder]
+gate macros [macro_faults]
+gate supplies [supply_faults $folder 0]
+
+stage_report global_place
+write_db $build_dir/global_place.odb
+write_def $build_dir/global_place.def
+write_verilog -remove_cells [list $tap_cell] $build_dir/global_place.v
