@@ -19,7 +19,7 @@ RTL_TOP := rtl/mfm_reset_sync.sv rtl/mfm_spine_stage.sv rtl/mfm_spine_register.s
   rtl/mfm_move_merge.sv rtl/mfm_drain_assembler.sv rtl/mfm_stream_slice.sv \
   rtl/mfm_gray_counter.sv rtl/mfm_stream_counters.sv rtl/mfm_regs.sv rtl/mfm.sv
 RTL_ALL := $(RTL_COMMON) $(RTL_TILE) $(RTL_INGRESS) $(RTL_TOP)
-MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 
 .PHONY: all check unit latency bench early model clean
 all: check
@@ -28,9 +28,9 @@ all: check
 VERILATOR := verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
 define unit_bench
-$(BUILD)/unit/$(1)/V$(1): $(2) $(MODELS) tb/unit/$(1).sv
+$(BUILD)/unit/$(1)/V$(1): $(2) $(SIM_MODELS) tb/unit/$(1).sv
 	@mkdir -p $$(@D)
-	$(VERILATOR) --top-module $(1) --Mdir $$(@D) -o V$(1) $(2) $(MODELS) tb/unit/$(1).sv > $$(@D)/build.log 2>&1 || (tail -20 $$(@D)/build.log; exit 1)
+	$(VERILATOR) --top-module $(1) --Mdir $$(@D) -o V$(1) $(2) $(SIM_MODELS) tb/unit/$(1).sv > $$(@D)/build.log 2>&1 || (tail -20 $$(@D)/build.log; exit 1)
 
 unit-$(1): $(BUILD)/unit/$(1)/V$(1)
 	@for seed in $(3); do \
@@ -50,3 +50,53 @@ $(eval $(call unit_bench,mfm_ingress_tb,$(RTL_COMMON) $(RTL_INGRESS),1 2))
 $(eval $(call unit_bench,mfm_top_units_tb,$(RTL_COMMON) $(RTL_TOP),1 2))
 
 unit: unit-mfm_tile_tb unit-mfm_ingress_tb unit-mfm_top_units_tb
+
+# latency from a lane port to a tile's first bucket access, inside the design
+$(BUILD)/latency/Vmfm_latency_tb: $(RTL_ALL) $(SIM_MODELS) tb/mfm_latency_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module mfm_latency_tb --Mdir $(@D) -o Vmfm_latency_tb $(RTL_ALL) $(SIM_MODELS) tb/mfm_latency_tb.sv > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+latency: $(BUILD)/latency/Vmfm_latency_tb
+	@$< > $(BUILD)/latency/run.log 2>&1; status=$$?; grep -E '^(FIGURE|BENCH)' $(BUILD)/latency/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(BUILD)/latency/run.log || grep -q '^BENCH FAIL' $(BUILD)/latency/run.log; then \
+	    echo "FAIL latency"; exit 1; fi
+
+# layout flow, from its own library
+FLOW_THREADS ?= 6
+include flow/flow.mk
+-include murphi/model.mk
+
+# sign-off: the function checks of every level, and the early checks on the
+# placed tile and the other levels' synthesized netlists
+SIGNOFF := signoff
+LEVELS := mfm_tile mfm_ingress mfm
+SIGNOFF_THREADS ?= 12
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+define signoff_targets
+function-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function/$(1) -j $(SIGNOFF_THREADS)
+.PHONY: function-$(1) early-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_targets,$(level))))
+
+early-mfm_tile: tile-def
+	$(SIGNOFF) run signoff/mfm_tile.toml --early $(BUILD)/mfm_tile/place.def --out $(BUILD)/signoff-early/mfm_tile
+early-mfm_ingress: ingress-synth
+	$(SIGNOFF) run signoff/mfm_ingress.toml --early $(BUILD)/mfm_ingress/synth.v --out $(BUILD)/signoff-early/mfm_ingress
+early-mfm: top-synth
+	$(SIGNOFF) run signoff/mfm.toml --early $(BUILD)/mfm/synth.v --out $(BUILD)/signoff-early/mfm
+
+function: $(addprefix function-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+# The test command: what every landing must pass.
+check:
+	$(MAKE) unit latency
+	$(MAKE) function
+	$(MAKE) ci-flow
+	$(MAKE) early
+	@echo "CHECK PASS"
+
+clean:
+	rm -rf $(BUILD)/unit $(BUILD)/latency $(BUILD)/signoff-function $(BUILD)/signoff-early
