@@ -61,6 +61,10 @@ module mfm
   localparam int RET_W = 2 + 1 + 1 + 1 + KEY_W + VALUE_W + SEQ_W + TAG_W;
   localparam int MV_W = 1 + 1 + 1 + 2 + 1 + KEY_W + VALUE_W + SEQ_W + TAG_W;
 
+  // scan bits: tiles first, then the ingress, then the top's own chains
+  localparam int INGRESS_SCAN = 4 * TILE_CHAINS;
+  localparam int TOP_SCAN = INGRESS_SCAN + INGRESS_CHAINS;
+
   // resets
   logic                           core_rst_n;
   logic                           top_rst_n;
@@ -270,8 +274,8 @@ module mfm
     .drn_done          (ingress_drn_done),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[31:24]),
-    .scan_out          (scan_out[31:24])
+    .scan_in           (scan_in[INGRESS_SCAN +: INGRESS_CHAINS]),
+    .scan_out          (scan_out[INGRESS_SCAN +: INGRESS_CHAINS])
   );
   // bank tile 0
   mfm_tile u_tile0 (
@@ -307,8 +311,8 @@ module mfm
     .res_move         (tile_res[0][0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[5:0]),
-    .scan_out         (scan_out[5:0])
+    .scan_in          (scan_in[0 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[0 * TILE_CHAINS +: TILE_CHAINS])
   );
   // bank tile 1
   mfm_tile u_tile1 (
@@ -344,8 +348,8 @@ module mfm
     .res_move         (tile_res[1][0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[11:6]),
-    .scan_out         (scan_out[11:6])
+    .scan_in          (scan_in[1 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[1 * TILE_CHAINS +: TILE_CHAINS])
   );
   // bank tile 2
   mfm_tile u_tile2 (
@@ -381,8 +385,8 @@ module mfm
     .res_move         (tile_res[2][0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[17:12]),
-    .scan_out         (scan_out[17:12])
+    .scan_in          (scan_in[2 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[2 * TILE_CHAINS +: TILE_CHAINS])
   );
   // bank tile 3
   mfm_tile u_tile3 (
@@ -418,8 +422,8 @@ module mfm
     .res_move         (tile_res[3][0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[23:18]),
-    .scan_out         (scan_out[23:18])
+    .scan_in          (scan_in[3 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[3 * TILE_CHAINS +: TILE_CHAINS])
   );
   // spine stages between the ingress and the tiles
   for (genvar tile = 0; tile < BANKS; tile++) begin : g_spine
@@ -657,6 +661,6 @@ module mfm
   );
 
   // the top's own chains are stitched in the layout
-  assign scan_out[SCAN_CHAINS-1:32] = '0;
+  assign scan_out[SCAN_CHAINS-1:TOP_SCAN] = '0;
 
 endmodule

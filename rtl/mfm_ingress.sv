@@ -1,7 +1,7 @@
 module mfm_ingress
   import mfm_pkg::*;
 #(
-  parameter int BANK_QUEUE_DEPTH = 4
+  parameter int BANK_QUEUE_DEPTH = 6
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -47,8 +47,8 @@ package mfm_pkg;
 
   // scan chains per level
   localparam int TILE_CHAINS = 6;
-  localparam int INGRESS_CHAINS = 8;
-  localparam int TOP_CLK_CHAINS = 4;
+  localparam int INGRESS_CHAINS = 14;
+  localparam int TOP_CLK_CHAINS = 10;
   localparam int TOP_FCLK_CHAINS = 1;
   localparam int SCAN_CHAINS = 4 * TILE_CHAINS + INGRESS_CHAINS + TOP_CLK_CHAINS + TOP_FCLK_CHAINS;
 
