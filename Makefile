@@ -21,7 +21,7 @@ RTL_TOP := rtl/mfm_reset_sync.sv rtl/mfm_spine_stage.sv rtl/mfm_spine_register.s
 RTL_ALL := $(RTL_COMMON) $(RTL_TILE) $(RTL_INGRESS) $(RTL_TOP)
 SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 
-.PHONY: all check unit latency bench early model clean
+.PHONY: all check unit latency function early vt-share selftest clean
 all: check
 
 # unit benches and the latency test, in Verilator
@@ -87,6 +87,20 @@ early-mfm_ingress: ingress-synth
 early-mfm: top-synth
 	$(SIGNOFF) run signoff/mfm.toml --early $(BUILD)/mfm/synth.v --out $(BUILD)/signoff-early/mfm
 
+# SLVT share per level and in all, from the placed DEFs that exist
+vt-share: tile-def
+	@$(PYTHON) flow/vt_share.py mfm_tile=$(BUILD)/mfm_tile/place.def*4 \
+	  $(if $(wildcard $(BUILD)/mfm_ingress/place.def),mfm_ingress=$(BUILD)/mfm_ingress/place.def) \
+	  $(if $(wildcard $(BUILD)/mfm/place.def),mfm=$(BUILD)/mfm/place.def)
+
+# The project's own checks must fail on their bad inputs.
+selftest:
+	@if $(PYTHON) flow/vt_share.py bad=tests/cases/vt_share_bad.def > /dev/null; then \
+	  echo "FAIL selftest: the SLVT share check passed a bad DEF"; exit 1; fi
+	@if $(PYTHON) flow/check_floorplan.py --level mfm_tile --def tests/cases/floorplan_bad_tile.def > /dev/null; then \
+	  echo "FAIL selftest: the floorplan check passed a bad DEF"; exit 1; fi
+	@echo "PASS selftest: both checks fail on their bad inputs"
+
 function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
@@ -95,7 +109,7 @@ check:
 	$(MAKE) unit latency
 	$(MAKE) function
 	$(MAKE) ci-flow
-	$(MAKE) early
+	$(MAKE) early vt-share selftest
 	@echo "CHECK PASS"
 
 clean:
