@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% derates and the specification's uncertainty, hold at FF. Area is the
+standard-cell area from the stage's report (``Design area``, macros included
+where the report counts them). Overflow is from global routing. DRC is the
+router's count, blank before detailed routing.
+
+===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
+run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)     record
+===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
+01   scratch      place                 +297.0    0         -14.3                     (not design)   `01-flow-bring-up.rst`_
+02   mfm_tile     floorplan (failed)    +80.5     0         -10.8                     5,019 (synth)  `02-tile-first.rst`_
+03   mfm_tile     place                 +194.6    0         -6.7       0                             `03-tile-place.rst`_
+04   mfm_tile     place                 +166.3    0         -3.7       0              5,413          `04-tile-ci.rst`_
+05   mfm_tile     6 of 6 faults caught  -         -         -          -         -    -              `05-gate-faults.rst`_
+06   mfm_ingress  floorplan (failed)    +92.5     0         -10.2                     4,639 (synth)  `06-ingress-chains.rst`_
+07   mfm_tile     cts                   +148.2    0         +6.3       0                             `07-tile-clock-tree.rst`_
+===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
+
+.. _01-flow-bring-up.rst: 01-flow-bring-up.rst
+.. _02-tile-first.rst: 02-tile-first.rst
+.. _03-tile-place.rst: 03-tile-place.rst
+.. _04-tile-ci.rst: 04-tile-ci.rst
+.. _05-gate-faults.rst: 05-gate-faults.rst
+.. _06-ingress-chains.rst: 06-ingress-chains.rst
+.. _07-tile-clock-tree.rst: 07-tile-clock-tree.rst
