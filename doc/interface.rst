@@ -264,7 +264,9 @@ more entries for a map than its descriptors announce. From the cycle in which a
 map ends until it has been streamed, the block holds that context's entries and
 descriptors. A lane whose next word belongs to the held context stalls while
 the other lanes go on. The descriptor port is a single queue, and a descriptor
-for the held context also holds up any descriptor behind it.
+for the held context also holds up any descriptor behind it. The block may take
+the first such descriptor into its input register, as a lane takes words, but
+the map that it belongs to ends only once the held map has been streamed.
 
 
 Stream
@@ -552,11 +554,14 @@ name                  dir.  width  meaning
 ``res_ctx``           out   1      context of the request
 ``res_region``        out   1      region of the request
 ``res_move``          out   1      the request was a move-insert
+``res_replace_only``  out   1      the request was a replace-only insert
 ===================== ===== ====== ============================================
 
 The tile sends one beat for each ``OP_INSERT`` and ``OP_MOVE_INSERT``, and none
 for the other operations. The bus has no back-pressure, and the ingress takes a
-beat from each tile in each cycle.
+beat from each tile in each cycle. ``res_move`` and ``res_replace_only`` echo the
+request, so the ingress can tell which results free a reserved entry of the
+rehash buffer and which ones count against the map.
 
 Return bus
 ----------

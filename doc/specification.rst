@@ -167,7 +167,9 @@ Each tile has three buses to the rest of the block. Their fields are tabled in
   ``replace_only`` bit. A one-cycle ``credit`` pulse comes back each time the
   tile takes a request out of its input FIFO.
 * The result bus (``res_``) carries one beat for each insert and move-insert,
-  with its outcome, context, region and a ``move`` bit. It has no back-pressure.
+  with its outcome, context, region, a ``move`` bit and a ``replace_only`` bit.
+  A replace-only result other than ``MISSED`` frees the probe's reserved entry
+  of the rehash buffer. The bus has no back-pressure.
 * The return bus (``ret_``) carries stored entries back to the top, each beat
   marked drain, move or missed, with a ``done`` marker at the end of a row or a
   region. The top returns a drain credit and a move credit, one for each beat of
@@ -688,7 +690,7 @@ read multiplexers. At depth 6 the ingress comes to about 24,800 cells, and
 Spine
 -----
 
-Each tile's buses are 348 wires. Four tiles make 1,392, and the move bus (166)
+Each tile's buses are 349 wires. Four tiles make 1,396, and the move bus (166)
 and the drain hand-shake (4) run between the return router and the ingress.
 
 ============================== ===============================================================
@@ -696,7 +698,7 @@ bus                            wires
 ============================== ===============================================================
 request, per tile              173 out of the ingress, 1 credit back
 return, per tile               165 out of the tile, 2 credits back
-result, per tile               7
+result, per tile               8
 move bus                       166 (valid, missed, has_entry, done, tile 2, ctx, key, value,
                                seq, tag)
 drain hand-shake               4
@@ -705,7 +707,7 @@ drain hand-shake               4
 No cut through the spine carries all of them, because each tile's buses end at
 its ports. With the return router between the two tile columns, the
 busiest cut, just east of the router, carries the request and result buses of
-tiles 1 and 3 (362), their return buses (334) and the drain path to the east
+tiles 1 and 3 (364), their return buses (334) and the drain path to the east
 strip, about 1,000 wires. We size the spine for about 1,200 across one cut,
 which leaves about 20% for detours around the spine's registers.
 
@@ -748,9 +750,9 @@ Pins
 edge                    pins   length                        density
 ======================= ====== ============================= =================================
 ingress west            682    220 um                        3.1 per um
-ingress east, at spine  894    45 um                         20 per um on M4 and M6
+ingress east, at spine  898    45 um                         20 per um on M4 and M6
                                                              (36 tracks per um)
-tile, spine edge        364    130 um                        2.8 per um on M3 and M5
+tile, spine edge        365    130 um                        2.8 per um on M3 and M5
 die east (``m_axis_``)  322    220 um                        1.5 per um
 die south (``ahb_``)    86     26 um                         3.3 per um
 ======================= ====== ============================= =================================

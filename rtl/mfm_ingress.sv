@@ -81,21 +81,25 @@ module mfm_ingress
   input  logic                      res0_ctx,
   input  logic                      res0_region,
   input  logic                      res0_move,
+  input  logic                      res0_replace_only,
   input  logic                      res1_valid,
   input  logic [2:0]                res1_outcome,
   input  logic                      res1_ctx,
   input  logic                      res1_region,
   input  logic                      res1_move,
+  input  logic                      res1_replace_only,
   input  logic                      res2_valid,
   input  logic [2:0]                res2_outcome,
   input  logic                      res2_ctx,
   input  logic                      res2_region,
   input  logic                      res2_move,
+  input  logic                      res2_replace_only,
   input  logic                      res3_valid,
   input  logic [2:0]                res3_outcome,
   input  logic                      res3_ctx,
   input  logic                      res3_region,
   input  logic                      res3_move,
+  input  logic                      res3_replace_only,
 
   // moved and missed entries from the top's merge
   input  logic                      mv_valid,
@@ -141,6 +145,7 @@ module mfm_ingress
   logic [3:0]                    res_ctx;
   logic [3:0]                    res_region;
   logic [3:0]                    res_move;
+  logic [3:0]                    res_replace_only;
   logic [3:0]                    credit;
   logic                          drain_done;
 
@@ -161,6 +166,7 @@ module mfm_ingress
     res_ctx <= {res3_ctx, res2_ctx, res1_ctx, res0_ctx};
     res_region <= {res3_region, res2_region, res1_region, res0_region};
     res_move <= {res3_move, res2_move, res1_move, res0_move};
+    res_replace_only <= {res3_replace_only, res2_replace_only, res1_replace_only, res0_replace_only};
   end
 
   // ---------------------------------------------------------------------
@@ -331,6 +337,7 @@ module mfm_ingress
     .word_epoch          (word_epoch),
     .word_issue          (word_issue),
     .word_replace_only   (word_replace_only),
+    .desc_take           (desc_valid & desc_ready),
     .desc_fresh          (desc_fresh),
     .desc_ctx            (desc_word[COUNT_W]),
     .desc_count          (desc_word[COUNT_W-1:0]),
@@ -374,6 +381,7 @@ module mfm_ingress
     .res_ctx             (res_ctx),
     .res_region          (res_region),
     .res_move            (res_move),
+    .res_replace_only    (res_replace_only),
     .drn_valid           (drn_valid),
     .drn_ctx             (drn_ctx),
     .drn_overflow        (drn_overflow),
@@ -393,11 +401,9 @@ module mfm_ingress
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_request
     logic [1:0] size;
-    logic [1:0] op;
 
     assign size = ctx_size[word_ctx[lane]];
-    assign op = (~word_replace_only[lane] & (size == SIZE_64)) ? OP_MOVE_INSERT : OP_INSERT;
-    assign lane_request[lane] = {op, word_replace_only[lane], word_ctx[lane], ctx_region[word_ctx[lane]], size,
+    assign lane_request[lane] = {OP_INSERT, word_replace_only[lane], word_ctx[lane], ctx_region[word_ctx[lane]], size,
                                  home_bucket(word_hash[lane][7:2], size),
                                  word_data[lane][KEY_W-1:0],
                                  word_data[lane][KEY_W +: VALUE_W],

@@ -27,6 +27,7 @@ module mfm_ingress_map
   output logic [3:0]             word_replace_only,
 
   // descriptors
+  input  logic                   desc_take,
   input  logic                   desc_fresh,
   input  logic                   desc_ctx,
   input  logic [COUNT_W-1:0]     desc_count,
@@ -80,6 +81,7 @@ module mfm_ingress_map
   input  logic [3:0]             res_ctx,
   input  logic [3:0]             res_region,
   input  logic [3:0]             res_move,
+  input  logic [3:0]             res_replace_only,
 
   // drain hand-shake
   output logic                   drn_valid,
@@ -175,6 +177,7 @@ module mfm_ingress_map
   // in and the entries accepted since it began equal the sum of its counts
   logic [1:0]                completed;
   logic [1:0][2:0]           fresh_count;
+  logic [1:0][1:0]           pending;
   logic [1:0]                ended;
   logic [1:0]                words_left;
 
@@ -186,7 +189,8 @@ module mfm_ingress_map
       for (int lane = 0; lane < 4; lane++) begin
         fresh_count[ctx] = fresh_count[ctx] + 3'({fresh_valid[lane] & (fresh_ctx[lane] == 1'(ctx))});
       end
-      ended[ctx] = accept_epoch[ctx] != issue_epoch[ctx];
+      pending[ctx] = accept_epoch[ctx] - issue_epoch[ctx];
+      ended[ctx] = pending[ctx] != 2'd0;
       words_left[ctx] = 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
         for (int slot = 0; slot < 4; slot++) begin
@@ -283,7 +287,7 @@ module mfm_ingress_map
         rehash_replace_only = 1'b1;
       end
     end
-    rehash_op = (rehash_replace_only | (size[rehash_ctx] != SIZE_64 & rehash_missed)) ? OP_INSERT : OP_MOVE_INSERT;
+    rehash_op = rehash_missed ? OP_INSERT : OP_MOVE_INSERT;
     rehash_issue = rehash_valid & ~rehash_drop;
     for (int bank = 0; bank < 4; bank++) begin
       rehash_request[bank] = rehash_issue & (rehash_bank == 2'(bank));
@@ -334,13 +338,12 @@ module mfm_ingress_map
       grant_insert[bank] = rehash_grant[bank] | (|lane_grant[bank]);
       grant_ctx[bank] = rehash_grant[bank] ? rehash_ctx : 1'b0;
       grant_count[bank] = rehash_grant[bank] & rehash_normal;
-      grant_move_op[bank] = rehash_grant[bank] & (rehash_op == OP_MOVE_INSERT);
+      grant_move_op[bank] = rehash_grant[bank] & ~rehash_missed;
       grant_replace[bank] = 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
         if (lane_grant[bank][lane]) begin
           grant_ctx[bank] = word_ctx[lane];
           grant_count[bank] = ~word_replace_only[lane];
-          grant_move_op[bank] = ~word_replace_only[lane] & (size[word_ctx[lane]] == SIZE_64);
           grant_replace[bank] = word_replace_only[lane];
         end
       end
@@ -383,15 +386,12 @@ module mfm_ingress_map
   end
 
   // ---------------------------------------------------------------------
-  // results: a replace-only probe is the only insert at the largest size
-  // that is sent as OP_INSERT, so its result is told apart by move == 0
-  logic [3:0]                res_replace;
+  // results; replace-only probes are not in the counts
   logic [3:0]                res_not_added;
 
   always_comb begin
     for (int tile = 0; tile < 4; tile++) begin
-      res_replace[tile] = ~res_move[tile] & (size[res_ctx[tile]] == SIZE_64) & (res_region[tile] == region[res_ctx[tile]]);
-      res_not_added[tile] = res_valid[tile] & ~res_replace[tile] & (res_outcome[tile] != OUT_ADDED);
+      res_not_added[tile] = res_valid[tile] & ~res_replace_only[tile] & (res_outcome[tile] != OUT_ADDED);
     end
   end
 
@@ -409,7 +409,7 @@ module mfm_ingress_map
     end
     release_units = 4'(row_release) + 4'(event_rehash_release);
     for (int tile = 0; tile < 4; tile++) begin
-      release_units = release_units + 4'({res_valid[tile] & res_replace[tile] & (res_outcome[tile] != OUT_MISSED)});
+      release_units = release_units + 4'({res_valid[tile] & res_replace_only[tile] & (res_outcome[tile] != OUT_MISSED)});
       release_units = release_units + 4'(event_offer_return[tile]);
     end
     take_units = move_read_offer ? 3'd2 : 3'd0;
@@ -451,32 +451,60 @@ module mfm_ingress_map
     end
   end
 
-  // descriptors wait while a map has ended and not drained, so that the
-  // parser cannot finish a further map ahead of the drains
+  // A descriptor of a held context is counted at once, so that the words
+  // behind it keep to their own map, and the port then stays closed until
+  // the held map drains. While a map may end, each descriptor closes the
+  // port for a cycle, so that at most one such descriptor gets in.
+  logic [1:0]                held;
+  logic [1:0]                ends_now;
+  logic                      desc_guard;
+  logic                      desc_hold;
+  logic                      desc_hold_ctx;
+  logic                      desc_hold_next;
+
+  always_comb begin
+    for (int ctx = 0; ctx < 2; ctx++) begin
+      held[ctx] = fresh_epoch[ctx] != (issue_epoch[ctx] + 2'(release_ctx[ctx]));
+      ends_now[ctx] = (completed[ctx] & (~ended[ctx] | release_ctx[ctx])) | (release_ctx[ctx] & (pending[ctx] == 2'd2));
+    end
+    desc_guard = (|ended) | (|accept_end) | (desc_fresh & desc_end);
+    desc_hold_next = desc_hold ? ~release_ctx[desc_hold_ctx] : (desc_fresh & held[desc_ctx]);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       desc_ready <= 1'b0;
+      desc_hold <= 1'b0;
+      desc_hold_ctx <= 1'b0;
     end else begin
-      desc_ready <= ~(|completed) & ~(|ended);
+      desc_ready <= ~desc_hold_next & ~(desc_take & desc_guard);
+      desc_hold <= desc_hold_next;
+      if (~desc_hold) begin
+        desc_hold_ctx <= desc_ctx;
+      end
     end
   end
 
-  // order in which maps ended
+  descriptor_hold : assert property (@(posedge clk) disable iff (reset)
+    !(desc_hold && desc_fresh) && (pending[0] != 2'd3) && (pending[1] != 2'd3));
+
+  // order in which maps ended; a map that completes behind an undrained one
+  // of its context ends when that one drains
   always_ff @(posedge clk) begin
     if (reset) begin
       end_write <= '0;
       end_read <= '0;
       end_count <= '0;
     end else begin
-      if (completed == 2'b11) begin
+      if (ends_now == 2'b11) begin
         end_order[end_write] <= 1'b0;
         end_order[2'(end_write + 1)] <= 1'b1;
-      end else if (|completed) begin
-        end_order[end_write] <= completed[1];
+      end else if (|ends_now) begin
+        end_order[end_write] <= ends_now[1];
       end
-      end_write <= end_write + 2'(completed[0]) + 2'(completed[1]);
+      end_write <= end_write + 2'(ends_now[0]) + 2'(ends_now[1]);
       end_read <= end_read + 2'(|drain_go);
-      end_count <= end_count + 3'(completed[0]) + 3'(completed[1]) - 3'(|drain_go);
+      end_count <= end_count + 3'(ends_now[0]) + 3'(ends_now[1]) - 3'(|drain_go);
     end
   end
 

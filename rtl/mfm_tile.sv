@@ -45,6 +45,7 @@ module mfm_tile
   output logic                   res_ctx,
   output logic                   res_region,
   output logic                   res_move,
+  output logic                   res_replace_only,
 
   // scan
   input  logic                   scan_en,
@@ -624,6 +625,7 @@ module mfm_tile
     res_ctx <= d_request.ctx;
     res_region <= d_request.region;
     res_move <= d_request.op == OP_MOVE_INSERT;
+    res_replace_only <= d_request.replace_only;
   end
 
   // return beats
