@@ -129,7 +129,7 @@ module mfm_ingress
   localparam int REQ_W = 2 + 1 + 1 + 1 + 2 + BUCKET_W + KEY_W + VALUE_W + SEQ_W + TAG_W;
   localparam int ENTRY_W = KEY_W + VALUE_W + SEQ_W + TAG_W;
   localparam int CTX_BIT = KEY_W + VALUE_W + SEQ_W;
-  localparam int REHASH_ENTRIES = 16;
+  localparam int REHASH_ENTRIES = 24;
 
   // local copy of the core reset
   logic                          reset;
