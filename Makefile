@@ -65,6 +65,7 @@ latency: $(BUILD)/latency/Vmfm_latency_tb
 FLOW_THREADS ?= 6
 include flow/flow.mk
 -include murphi/model.mk
+include tests/tests.mk
 
 # sign-off: the function checks of every level, and the early checks on the
 # placed tile and the other levels' synthesized netlists
@@ -110,6 +111,7 @@ check:
 	$(MAKE) function
 	$(MAKE) ci-flow
 	$(MAKE) early vt-share selftest
+	$(MAKE) scan-sim-tile scan-sim-selftest xcheck xcheck-selftest
 	@echo "CHECK PASS"
 
 clean:
