@@ -53,6 +53,29 @@ $(BUILD)/%/cts.odb $(BUILD)/%/cts.def: $(BUILD)/%/cts.inputs
 	@echo "clock tree: $*"
 	@$(call layout_run,$*,cts,place.odb)
 
+$(BUILD)/%/route.odb $(BUILD)/%/route.def: $(BUILD)/%/route.inputs
+	@echo "routing: $*"
+	@$(call layout_run,$*,route,cts.odb)
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.inputs
+	@echo "finishing: $*"
+	@$(call layout_run,$*,finish,route.odb)
+
+# Views of a partition for the top: the abstract, and a timing view for
+# each corner, written a session a corner from the functional constraints
+# without their driving cells.
+$(BUILD)/%/views.done: $(BUILD)/%/views.inputs
+	@echo "views: $*"
+	@mkdir -p $(BUILD)/$*/views
+	@grep -v '^set_driving_cell' constraints/$*.func.sdc > $(BUILD)/$*/views/$*.func.sdc
+	@for corner in $(view_corners); do \
+	  FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_INPUT=$(BUILD)/$*/$(call views_source,$*).odb FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_CORNER=$$corner FLOW_SDC=$(BUILD)/$*/views/$*.func.sdc \
+	    $(PNR) -exit flow/stages/views.tcl > $(BUILD)/$*/views_$$corner.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(BUILD)/$*/views_$$corner.log | tail -30; exit 1; }; \
+	done
+	@touch $@
+
 # The constraints of both modes are read on the placed design, and any
 # warning (a name that matches nothing, a command that fails) stops the run.
 # The SRAMs' one Liberty view is read for both corners, and checks that
@@ -68,7 +91,9 @@ $(BUILD)/%/constraints.checked: $(BUILD)/%/constraints.inputs
 
 # Equivalence of the stitched placement netlist with the RTL. The scan
 # outputs leave both sides and scan_en is held at 0. eqcheck wants a real
-# folder with its inputs one level down.
+# folder with its inputs one level down. A level with several clocks runs
+# without the control rule, which refuses them; its crossings and pulses
+# are left to the crossing check.
 $(BUILD)/%/equivalence/passed: $(BUILD)/%/equivalence.inputs
 	@echo "equivalence: $*"
 	@rm -rf $(BUILD)/$*/equivalence && mkdir -p $(BUILD)/$*/equivalence/in
@@ -89,6 +114,7 @@ $(BUILD)/%/equivalence/passed: $(BUILD)/%/equivalence.inputs
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(subst $(space),$(comma) ,$(strip $(clocks_$*)))]"; \
 	   echo "constants: {scan_en: 0}"; \
+	   $(if $(word 2,$(clocks_$*)),echo "control_rule: off";) \
 	   echo "hints: ['in/stages']"; \
 	   echo "budget_wall_s: 1200"; \
 	   echo "threads: $(FLOW_THREADS)"; \
