@@ -57,7 +57,7 @@ set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 # period
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set bit 0} {$bit < 36} {incr bit} {
+for {set bit 0} {$bit < 48} {incr bit} {
   lappend core_scan_inputs "scan_in\[$bit\]"
   lappend core_scan_outputs "scan_out\[$bit\]"
 }
@@ -78,10 +78,10 @@ set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # the register block's scan chain
-set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[36]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[36]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[36]}]
+set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[48]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[48]}]
+set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[48]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[48]}]
 
 # The core reset pin asserts at any time and reaches only the synchronizer's
 # clears: its paths are bounded to one core period.

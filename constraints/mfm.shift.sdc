@@ -34,7 +34,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set core [at_mean_arrival clk]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set bit 0} {$bit < 36} {incr bit} {
+for {set bit 0} {$bit < 48} {incr bit} {
   lappend core_scan_inputs "scan_in\[$bit\]"
   lappend core_scan_outputs "scan_out\[$bit\]"
 }
@@ -46,8 +46,8 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 set fabric [at_mean_arrival fclk]
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready frst_n scan_in[36]}]
-set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[36]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready frst_n scan_in[48]}]
+set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[48]}]
 set_input_delay {*}$fabric -max 4000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 4000 $fabric_outputs

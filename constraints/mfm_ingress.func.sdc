@@ -48,7 +48,7 @@ set_output_delay {*}$outside -max 500 $request_outputs
 set_output_delay {*}$outside -min 0 $request_outputs
 set_input_delay {*}$outside -max 500 [get_ports req*_credit]
 set_input_delay {*}$outside -min 0 [get_ports req*_credit]
-set result_inputs [get_ports {res*_valid res*_outcome* res*_ctx res*_region res*_move}]
+set result_inputs [get_ports {res*_valid res*_outcome* res*_ctx res*_region res*_move res*_replace_only}]
 set_input_delay {*}$outside -max 500 $result_inputs
 set_input_delay {*}$outside -min 0 $result_inputs
 set move_inputs [get_ports {mv_valid mv_missed mv_has_entry mv_done mv_tile* mv_ctx mv_key* mv_value* mv_seq* mv_tag*}]

@@ -23,7 +23,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # every port at 40% of the shift period
 set outside [at_mean_arrival clk]
-set port_inputs [get_ports {rst_n lane*_valid lane*_data* desc_valid desc_data* req*_credit res*_valid res*_outcome* res*_ctx res*_region res*_move mv_* drn_done scan_in*}]
+set port_inputs [get_ports {rst_n lane*_valid lane*_data* desc_valid desc_data* req*_credit res*_valid res*_outcome* res*_ctx res*_region res*_move res*_replace_only mv_* drn_done scan_in*}]
 set port_outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $port_inputs
 set_input_delay {*}$outside -min 0 $port_inputs

@@ -53,7 +53,7 @@ set_input_delay {*}$outside -max 500 $return_credits
 set_input_delay {*}$outside -min 0 $return_credits
 
 # result bus
-set result_outputs [get_ports {res_valid res_outcome* res_ctx res_region res_move}]
+set result_outputs [get_ports {res_valid res_outcome* res_ctx res_region res_move res_replace_only}]
 set_output_delay {*}$outside -max 500 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 

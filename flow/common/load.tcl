@@ -9,16 +9,20 @@ set stage_input $::env(FLOW_INPUT)
 set_thread_count $::env(FLOW_THREADS)
 
 # Setup is timed at SS and hold at FF. The SRAMs have one typical view,
-# which both corners share.
-define_corners slow fast
-foreach file [kit_libs SS $cell_flavours] { read_liberty -corner slow $file }
-foreach file [kit_libs FF $cell_flavours] { read_liberty -corner fast $file }
-foreach file $sram_libs {
-  read_liberty -corner slow $file
-  read_liberty -corner fast $file
+# which both corners share. A session that writes a partition's timing view
+# loads its one corner alone, since with several loaded every view gets the
+# slow clock-to-output.
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNER)]} { set corners $::env(FLOW_CORNER) }
+define_corners {*}$corners
+foreach corner $corners {
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
+  foreach file [kit_libs $kit_corner $cell_flavours] { read_liberty -corner $corner $file }
+  foreach file $sram_libs { read_liberty -corner $corner $file }
+  if {[info exists block_libs_$corner]} {
+    foreach file [set block_libs_$corner] { read_liberty -corner $corner $file }
+  }
 }
-foreach file $block_libs_slow { read_liberty -corner slow $file }
-foreach file $block_libs_fast { read_liberty -corner fast $file }
 
 # design, from the netlist with technology, cells and macros, or from the
 # previous stage's database
@@ -35,8 +39,13 @@ set block [ord::get_db_block]
 # constraints of the mode, functional unless the rule names another, and
 # wire values
 set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-read_sdc constraints/$design.$flow_mode.sdc
+set sdc_file constraints/$design.$flow_mode.sdc
+if {[info exists ::env(FLOW_SDC)]} { set sdc_file $::env(FLOW_SDC) }
+read_sdc $sdc_file
 source $rc_script
+if {[info exists supply_layer_resistance]} {
+  foreach {layer resistance} $supply_layer_resistance { set_layer_rc -layer $layer -resistance $resistance }
+}
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 if {[llength [$block getRows]]} {

@@ -7,4 +7,11 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs $block_lefs] { read_lef $lef }
 read_def $::env(FLOW_INPUT)
 
-save_image -resolution 0.08 $::env(FLOW_PICTURE)
+set resolution 0.08
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} { set resolution $::env(FLOW_PICTURE_RESOLUTION) }
+
+save_image -resolution $resolution $::env(FLOW_PICTURE)
+
+# The same without the supply nets, whose straps hide the cells, beside it
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file rootname $::env(FLOW_PICTURE)]_cells.png

@@ -7,6 +7,8 @@ set lef_dir $platform_dir/lef
 # technology and cells
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_map $platform_dir/KLayout/asap7.lyt
 set rc_script $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl

@@ -7,7 +7,7 @@ proc stage_report {stage} {
   file mkdir $folder
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} { incr cells }
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} { incr cells }
   }
   set setup_wns [worst_slack -max -corner slow]
   set setup_tns [total_negative_slack -max -corner slow]

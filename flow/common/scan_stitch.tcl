@@ -47,6 +47,16 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# first stages of the synchronizers, by the level's name patterns
+proc first_stage {inst} {
+  global synchronizer_first_stages
+  if {![info exists synchronizer_first_stages]} { return 0 }
+  foreach pattern $synchronizer_first_stages {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
 # flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -79,6 +89,14 @@ dict for {source flops} $domains {
     set up [lsort -integer -index 2 [lrange $stripe $half end]]
     set order [lmap entry [concat $down $up] { lindex $entry 0 }]
     set bit [lindex $bits $chain]
+
+    # A chain never ends on a synchronizer's first stage, whose output would
+    # then also reach a scan port; the last other flop moves to the end.
+    set index [expr {[llength $order] - 1}]
+    while {$index >= 0 && [first_stage [lindex $order $index]]} { incr index -1 }
+    if {$index >= 0 && $index < [llength $order] - 1} {
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
 
     # scan_in to the first flop, each QN to the next SI
     set net [port_net "scan_in\[$bit\]"]

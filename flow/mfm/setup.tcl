@@ -14,11 +14,36 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 set grid_top_layer M9
 
-# scan chains of the top's own registers by clock domain (port bits)
-set scan_chains {clk {32 33 34 35} fclk {36}}
-set scan_chain_limit 1000
+# The platform's wire values give M8 and M9 no resistance, which stops the
+# power grid analysis, so they take the extraction rules' values.
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
-# partitions placed inside this level, with their views
+# scan chains of the top's own registers by clock domain (port bits), and
+# the synchronizer stages that end no chain
+set scan_chains {clk {38 39 40 41 42 43 44 45 46 47} fclk {48}}
+set scan_chain_limit 1000
+set synchronizer_first_stages {*_sync.stage1$*}
+
+# partitions placed inside this level, with their views from the build
+# folder
+set views_root [expr {[info exists ::env(FLOW_BUILD_ROOT)] ? $::env(FLOW_BUILD_ROOT) : "build"}]
 set block_lefs {}
-set block_libs_slow {}
-set block_libs_fast {}
+foreach partition {mfm_tile mfm_ingress} {
+  lappend block_lefs $views_root/$partition/views/$partition.lef
+  foreach corner {slow fast typical} {
+    lappend block_libs_$corner $views_root/$partition/views/${partition}_$corner.lib
+  }
+}
+
+# outline: 3:2, two tile rows with the spine between them, the ingress
+# strip west and the top's own strip east
+set aspect_ratio 1.5
+set core_margin 1.08
+set partition_channel 4.32
+set partition_halo 0.5
+
+# placement
+set place_density 0.45
+set setup_margin 10
+set routing_adjustment 0.25
+set hold_margin 5

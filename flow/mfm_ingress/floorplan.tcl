@@ -38,14 +38,27 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
-# ports: lanes and descriptors west, everything else east, clock mid-height
-set_io_pin_constraint -region left:* -pin_names [get_ports {lane* desc_*}]
-set east_ports {}
+# Ports. The spine runs along the middle of the strip, so every bus port
+# and the core reset sit on the east edge within its height, one track
+# apart on M4 and M6, with the clock in the middle. Scan and test ports go
+# north of that band. On the west edge the descriptors face the band, and
+# lanes 0 and 1 enter north of it and lanes 2 and 3 south of it, so that
+# the shared logic takes the middle and the lanes the strip's ends.
+set spine_bottom [snap_up [expr {($die_height - $spine_height) / 2}] 0.192]
+set spine_top [snap_down [expr {($die_height + $spine_height) / 2}] 0.192]
+set_io_pin_constraint -region left:$spine_top-[snap_down $die_height 0.192] -pin_names [get_ports {lane0_* lane1_*}]
+set_io_pin_constraint -region left:0-$spine_bottom -pin_names [get_ports {lane2_* lane3_*}]
+set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names [get_ports desc_*]
+set test_ports [get_ports {scan_* test_mode}]
+set bus_ports {}
 foreach port [get_ports *] {
-  if {![string match lane* [get_name $port]] && ![string match desc_* [get_name $port]]} { lappend east_ports $port }
+  if {![string match lane* [get_name $port]] && ![string match desc_* [get_name $port]] && $port ni $test_ports} {
+    lappend bus_ports $port
+  }
 }
-set_io_pin_constraint -region right:* -pin_names $east_ports
-place_pin -pin_name clk -layer M4 -location [list $die_width [snap_down [expr {$die_height / 2}] 0.048]] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:*
+set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names $bus_ports
+set_io_pin_constraint -region right:$spine_top-[snap_down $die_height 0.192] -pin_names $test_ports
+place_pin -pin_name clk -layer M6 -location [list $die_width [expr {[snap_down [expr {$die_height / 2}] 0.064] + 0.016}]] -force_to_die_boundary
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks -exclude top:* -exclude bottom:*
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -16,7 +16,7 @@ set clock_layers M5-M6
 set grid_top_layer M6
 
 # scan chains by clock domain (port bits), and their longest length
-set scan_chains {clk {0 1 2 3 4 5 6 7}}
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13}}
 set scan_chain_limit 1000
 
 # partitions placed inside this level, with their views
@@ -24,9 +24,13 @@ set block_lefs {}
 set block_libs_slow {}
 set block_libs_fast {}
 
-# The strip spans the top's core height; its width follows from the cells.
-set core_height 216.0
+# The strip spans the top's core height, two tile rows (86.94 um each) and
+# the spine between them; its width follows from the cells. The spine's
+# busiest cut routed at 98% at 44.5 um, so it gets 2 um more for the clock
+# tree and hold buffers still to come.
+set core_height 218.16
 set core_margin 1.08
+set spine_height 46.44
 
 # placement
 set place_density 0.60
