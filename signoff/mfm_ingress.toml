@@ -6,6 +6,13 @@ synth = "build/mfm_ingress/synth.v"
 def = "build/mfm_ingress/final.def"
 gds = "build/mfm_ingress/final.gds"
 
+# The bench runs the ingress where it stands in the top, beside the tiles' SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mfm_ingress.func.sdc"]
