@@ -17,6 +17,10 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 05   mfm_tile     6 of 6 faults caught  -         -         -          -         -    -              `05-gate-faults.rst`_
 06   mfm_ingress  floorplan (failed)    +92.5     0         -10.2                     4,639 (synth)  `06-ingress-chains.rst`_
 07   mfm_tile     cts                   +148.2    0         +6.3       0                             `07-tile-clock-tree.rst`_
+08   mfm_ingress  place                 +100.1    0         +0.4       5              -              `08-ingress-pins.rst`_
+09   mfm          place                 +190.7    0         +1.0       0              -              `09-top-first.rst`_
+10   mfm          place                 +328.8    0         +1.0       4              -              `10-spine-height.rst`_
+11   all levels   place                 +73.1     0         -4.5       8              -              `11-placed-levels.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -26,3 +30,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _05-gate-faults.rst: 05-gate-faults.rst
 .. _06-ingress-chains.rst: 06-ingress-chains.rst
 .. _07-tile-clock-tree.rst: 07-tile-clock-tree.rst
+.. _08-ingress-pins.rst: 08-ingress-pins.rst
+.. _09-top-first.rst: 09-top-first.rst
+.. _10-spine-height.rst: 10-spine-height.rst
+.. _11-placed-levels.rst: 11-placed-levels.rst
