@@ -6,17 +6,20 @@ The plan was reviewed before design work by reviewers who had no part in it,
 and then fixed. They worked concrete cases through it step by step, recomputed
 its budgets and reported only the faults that they could show with a failing
 case. The first review gave R1 to R9, and a second review of the changed plan
-gave S1 to S4. The fixes below are part of *Dosso-MFM specification* and
-*Dosso-MFM interface*.
+gave S1 to S4. D1 to D4 are faults found in the built design since, by the
+testbench and the layout flow. The fixes are part of *Dosso-MFM specification*
+and *Dosso-MFM interface*.
 
-Bench runs are named by a short form (``test=NAME``), and FIGURE lines are the
-figures that the testbench prints.
+Bench runs are named by their plusarg (``test=NAME``), and FIGURE lines are the
+figures that the testbench prints. Sign-off's bench check runs all twelve bench
+runs on the top, and all of them pass. Runs of the layout flow are numbered as
+in the run table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 31 25
+   :widths: 5 30 8 31 26
 
-   * - 
+   * -
      - case
      - severity
      - fix
@@ -28,19 +31,21 @@ figures that the testbench prints.
        about 10 cycles after issue. The 17th key in that bank finds no free slot
        and circles forever, and the map stops.
      - high
-     - Each issued insert counts as added, per bank and region, until its
+     - Each issued insert counts as added, per context and bank, until its
        result says otherwise. A map doubles at 75% of its slots or at 75% of
        any bank's slots. A probe that comes back to its home bucket ends as
        dropped.
-     - Bench run ``test=bank_fill`` with 17 or more keys in one bank at each
-       size, and ``test=growth`` at every size under full lane load, both
-       against the model.
+     - ``test=growth`` (20, 30 and 60 keys skewed into one bank so that it
+       grows the map to 16, 32 and 64 buckets, and 140 keys in one bank that
+       fill its 128 slots), ``test=skew`` (every bank one key below its
+       threshold at each size), both against the model.
    * - R2
      - One key under 17 tags hashes to one bank and bucket when only the key is
        hashed, and overflows a 16-slot bank region as in R1.
      - medium
      - The CRC-32C covers the tag and the key.
-     - Bench run ``test=tags`` with one key under 20 tags in one map.
+     - ``test=last_wins`` (one key under twenty tags in one map, then newer
+       values for some of them).
    * - R3
      - Under full lane load the bank queues hold lane words, a moved entry for
        one bank waits at the head of the rehash engine, the merge and the return
@@ -50,22 +55,21 @@ figures that the testbench prints.
      - Move-reads are issued only against two reserved entries of the rehash
        buffer, which has priority at each bank's arbiter. Return credits are
        kept per kind, and a stalled stream cannot hold up moves.
-     - Murphi model of the message protocol (deadlock), and bench run
-       ``test=growth_stalled`` that grows a map under full lane load while the
-       stream is back-pressured.
+     - Murphi model of the message protocol (deadlock and credit balance), and
+       ``test=backpressure``, which grows a map under full lane load while the
+       stream is held.
    * - R4
      - The limit and growth acted on late or double counts. After 383 counted
        adds about 40 new keys are in flight and all are added, about 425
        entries. A key sent again before its move counts twice, so a map of 380
        distinct keys reaches 384 at 289 real entries and drops about 60 keys.
      - high
-     - Requests carry a ``replace_only`` bit. A context whose estimate reaches
-       a threshold during a rehash stalls until the count is exact and then
+     - Requests carry a ``replace_only`` bit. A context whose count reaches a
+       threshold during a rehash stalls until the count is exact and then
        decides on it. The limit itself is handled as in S1.
-     - Bench runs ``test=overflow`` with 400 distinct keys (flagged, exactly 384
-       pairs, each value the last by sequence number) and ``test=resend`` with
-       380 distinct keys resent across the last rehash (not flagged, 380
-       pairs).
+     - ``test=limit``: 400 distinct keys (flagged, exactly 384 pairs, each
+       value the last by sequence number), 385 and exactly 384 keys, and 380
+       keys resent across the last doubling (not flagged, 380 pairs).
    * - R5
      - One input register per tile and a credit round trip of 5 to 6 cycles
        allow one request every 5 cycles per tile, about 0.5 entries a cycle,
@@ -73,8 +77,8 @@ figures that the testbench prints.
      - high
      - A tile input FIFO at least as deep as the round trip (6 entries, or 8
        with a second spine stage), counted in the tile's cells.
-     - Bench run ``test=throughput`` (FIGURE ``entries_per_kcycle``), and the
-       model's count of the credit loop.
+     - ``test=workload`` (FIGURE ``entries_per_kcycle`` 1,196, at least 1,000
+       required).
    * - R6
      - Map A's last word waits on one lane while another lane takes the first
        word of the next map on the same context, which is counted into A. Or A
@@ -85,8 +89,8 @@ figures that the testbench prints.
        descriptor of the previous one have been taken. The ingress holds the
        context's entries and descriptors from the cycle its map ends until it
        has drained.
-     - Bench run ``test=back_to_back`` on one context, whose first map ends
-       during a rehash, with the lanes skewed by several cycles.
+     - ``test=skew`` (back-to-back maps on one context, the first ending as
+       it doubles, with the lanes skewed by several cycles).
    * - R7
      - With its own synchronizer the register block left reset two ``fclk``
        cycles after ``frst_n`` rose. A write in the first cycle after the
@@ -96,9 +100,9 @@ figures that the testbench prints.
      - ``frst_n`` comes from the fabric released on ``fclk`` and is used
        directly, and the block leaves reset with its master. ``hreadyout`` is
        high in reset.
-     - Bench runs ``test=fabric_reset`` and ``test=core_reset``, each alone in
-       mid-traffic and followed by an access in the first cycle after the
-       reset ends.
+     - ``test=fabric_reset`` (a write and a read, and in a second reset a
+       read alone, in the first cycle after ``frst_n`` rises) and
+       ``test=core_reset``, each alone in mid-traffic.
    * - R8
      - The throughput budget left out recirculation and the busiest tile. With
        it the throughput workload needs 0.67 accesses a cycle on the mean tile
@@ -110,38 +114,43 @@ figures that the testbench prints.
        tile for both workloads, and the plan holds only below 90% on the
        busiest tile. The specification states how it reads "uniform keys", and
        the distinct-key figure is reported with its cause and no target.
-     - The model's port report for both workloads, and bench runs
-       ``test=throughput`` and ``test=distinct`` (FIGURE
-       ``entries_per_kcycle`` and ``distinct_entries_per_kcycle``).
+     - The model's port report (throughput workload 0.666 mean, 0.788 busiest
+       per message, port bound 1.27 entries a cycle; distinct keys 1.071 mean,
+       1.307 busiest per message, port bound 0.77), ``test=workload`` (1,196)
+       and ``test=distinct`` (FIGURE ``distinct_entries_per_kcycle`` 507).
    * - R9
      - Partition clock trees were planned with non-default rules on M5 to M7,
        but partitions route to M6, and M7 over a partition is the top's only
        signal layer and lands its power drops.
      - medium
      - Partition trees use M5 and M6. M7 carries the top's trunk only.
-     - The routing-layer check of each partition's layout (top layer M6), and
-       the floorplan check in CI.
+     - Flow check: each partition's settings and sign-off limits stop its
+       routing at M6, and the tile's tree was built on M5 and M6 (run 07).
    * - S1
      - A map just under 384 keys stalls on almost every replacement, because
-       the estimate counts each replacement in flight as an add and so sits at
+       the count includes each replacement in flight as an add and so sits at
        384 while the map holds 383.
      - medium
-     - Beyond the estimate of 384 inserts go as replace-only against a reserved
-       entry of the rehash buffer. They replace or keep as usual, and a key
-       that is not found comes back as missed and is issued again once the
-       count is exact.
-     - Bench run ``test=near_limit`` over a pool of 383 keys (FIGURE
-       ``near_limit_entries_per_kcycle``).
+     - Above a count of 368 at 64 buckets, lane words go as replace-only
+       probes against a reserved entry of the rehash buffer. They replace or
+       keep as usual and are not counted, so a map of 383 keys stays at 383. A
+       key that is not found comes back as missed, and the map is sealed once
+       its count is exact at 384. The stall is gone. The near-limit rate is now
+       limited by one bank's SRAM port at high fill (D3).
+     - ``test=near_limit`` over pools of 383 keys (FIGURE
+       ``near_limit_entries_per_kcycle`` 777 with seed 1).
    * - S2
      - The core reset was asserted asynchronously into flops that use it as
        synchronous data, so the logic could enter reset in different cycles or
        go metastable.
      - high
      - Two plain ``clk`` stages follow the reset synchronizer, so the core
-       reset is asserted and released on a clock edge. ``frst_n`` is asserted
-       and released on ``fclk`` by the fabric.
-     - Bench reset runs ``test=core_reset`` and ``test=fabric_reset``, and
-       the timing of the reset distribution as a data path at both corners.
+       reset is asserted and released on a clock edge, and each partition and
+       the top register it once more. ``frst_n`` is asserted and released on
+       ``fclk`` by the fabric.
+     - ``test=core_reset`` and ``test=fabric_reset``, the four-state check
+       that every control output is known after reset, and the partitions'
+       ``rst_n`` port timed as a data input.
    * - S3
      - After a core reset alone the ingress starts fresh maps while the parser
        goes on with the maps it was sending, so the two disagree on where maps
@@ -149,7 +158,8 @@ figures that the testbench prints.
      - high
      - The parser and the host writer are reset with the core and start both
        contexts at a new map, as the interface states.
-     - Bench run ``test=core_reset`` with the core reset alone in mid-traffic.
+     - ``test=core_reset`` (the reset alone in mid-traffic, with new maps on
+       both contexts waiting at the ports through it).
    * - S4
      - The ingress was not told that a map had drained. It could start the
        next drain while the assembler still streamed the previous map, and the
@@ -157,5 +167,49 @@ figures that the testbench prints.
      - high
      - The drain assembler pulses ``drn_done`` when the ``tlast`` beat is
        taken, and the ingress starts the next drain only after it.
-     - Bench run ``test=overflow_backpressure`` with an overflowing map held by
-       stream back-pressure while the other context ends.
+     - ``test=registers`` (an overflowing map held by ``STREAM_HOLD`` between
+       two maps of the other context) and ``test=backpressure``.
+   * - D1
+     - The skew run failed. The ingress closed the descriptor port while any
+       map waited to drain, so a free context's descriptor was held behind the
+       other context's drain. That context's map ended late, and an empty map
+       of the drained context overtook it.
+     - high
+     - Only a descriptor of a held context closes the port, and maps drain
+       strictly in the order in which they ended. Fixed.
+     - ``test=skew`` (a descriptor of the free context is taken while the
+       other context's map waits to drain, and maps leave in end order).
+   * - D2
+     - Results could not be told apart for replace-only probes. The ingress
+       needed to know which results free a reserved buffer entry and which
+       count against the map. The first RTL sent every normal insert at 64
+       buckets as a move-insert instead, which also made the last rehash wait
+       for all such inserts (1,400 cycles on the near-limit run).
+     - medium
+     - The result bus carries ``replace_only``, echoed by the tile. The last
+       rehash of the near-limit run now takes 520 cycles. Fixed.
+     - ``test=limit`` and ``test=near_limit``.
+   * - D3
+     - Near the limit the throughput is bound by one bank's SRAM port when
+       that bank is nearly full. In seed 1's pool the bank holds 112 of its 128
+       slots and its entries sit 3.7 buckets from home on average, so its
+       tile spends 6.3 SRAM accesses on each result and holds the map to about
+       0.51 entries a cycle while it sits near the limit. With a 16-entry
+       rehash buffer the
+       buffer also held back seven of eight measured pools.
+     - medium
+     - The rehash buffer has 24 entries, which raised the figure from 766 to
+       777 for seed 1. Open, since the long probe chains of a nearly full bank
+       remain.
+     - ``test=near_limit``: 777 with seed 1, and 777, 1,082, 1,187, 945,
+       1,106, 1,063, 1,133 and 1,101 over seeds 1 to 8 (mean 1,049).
+   * - D4
+     - The scan chain counts were too small for the RTL's flops. The ingress
+       had 8 chains for 10,073 flops, and the top 4 ``clk`` chains and one
+       ``fclk`` chain for 8,025, against at most 1,000 flops a chain.
+     - high
+     - The ingress has 14 chains and the top 10 on ``clk``, 49 scan bits in
+       all. Fixed.
+     - Flow check: scan stitching at global placement fails a level whose
+       chains would exceed 1,000 flops (run 06), the floorplan check of chain
+       lengths, and the scan shift test through every chain.

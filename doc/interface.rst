@@ -197,18 +197,21 @@ the next edge. ``laneN`` stands for ``lane0`` to ``lane3``.
      - test mode, 0 in ``func``
    * - ``scan_in``
      - in
-     - 37
+     - 49
      - both
      - 4 ns in ``shift``
      - scan chain inputs (`Scan`_)
    * - ``scan_out``
      - out
-     - 37
+     - 49
      - both
      - 4 ns in ``shift``
      - scan chain outputs
 
-The scan budgets are 40% of the 10 ns shift period.
+The scan budgets are 40% of the 10 ns shift period. In ``func`` the scan ports
+are quiet and keep 40% of their clock's period (500 ps on ``clk``, 1,000 ps on
+``fclk`` for bit 48). The paths from ``rst_n`` reach only the reset
+synchronizer and are bounded to one ``clk`` period inside the block.
 
 
 Lanes and descriptors
@@ -262,11 +265,20 @@ The parser starts a context's next map only after every entry and the end
 descriptor of its previous map on that context have been taken. It does not send
 more entries for a map than its descriptors announce. From the cycle in which a
 map ends until it has been streamed, the block holds that context's entries and
-descriptors. A lane whose next word belongs to the held context stalls while
-the other lanes go on. The descriptor port is a single queue, and a descriptor
-for the held context also holds up any descriptor behind it. The block may take
-the first such descriptor into its input register, as a lane takes words, but
-the map that it belongs to ends only once the held map has been streamed.
+descriptors.
+
+* A word of the held context's next map stops its lane once it has passed the
+  lane's hash stages. The lane takes at most three more words behind it and
+  then holds ``ready`` low, while the other lanes go on.
+* The block takes the first descriptor of the held context and then holds
+  ``desc_ready`` low until the held map has been streamed. The descriptor port
+  is a single queue, so such a descriptor also holds up any descriptor behind
+  it.
+* Descriptors of the other context are taken as usual while the held map waits
+  to be streamed.
+
+A map whose words and descriptors are all taken while the previous map of its
+context is held ends only once the held map has been streamed.
 
 
 Stream
@@ -352,11 +364,12 @@ The upper 16 bits of the counters read 0.
   three ``fclk`` cycles.
 * ``MAPS``, ``OVERFLOW_MAPS`` and ``PAIRS`` count in the core and are cleared by
   the core reset only. A read returns the count within three ``fclk`` cycles.
-  ``MAPS`` and ``OVERFLOW_MAPS`` move by one at a time, so a read during a change
-  returns the value before or after it. ``PAIRS`` can move by two in one
-  ``clk`` cycle, and a read while pairs are streamed may be one away from any
-  value that it held around the read. It is exact once no beat has been taken
-  for three ``fclk`` cycles.
+  All three move by one at a time, so a read during a change returns the value
+  before or after it.
+* A beat of two pairs is counted into ``PAIRS`` one pair a cycle, so while
+  pairs are streamed ``PAIRS`` may trail the pairs taken by a few ``clk``
+  cycles. It is exact once the stream has been idle for those few ``clk``
+  cycles and three ``fclk`` cycles more.
 
 
 Resets
@@ -380,8 +393,8 @@ Edges in the table below are rising ``clk`` edges counted from the change of
    * - ``laneN_ready``, ``desc_ready``
      - May stay high up to the fourth edge after ``rst_n`` falls, and are low
        after it. Words taken before that are lost. They stay low through the
-       fifth edge after ``rst_n`` rises and can rise after the sixth (seventh
-       when the synchronizer resolves late).
+       fifth edge after ``rst_n`` rises and can be high from the sixth (the
+       seventh when the synchronizer resolves late).
      - Not affected.
    * - ``m_axis_*``
      - ``tvalid`` is low after the fourth edge. A map that was partly streamed
@@ -440,12 +453,17 @@ bucket, context or resource, the outcome or that the order is free.
      - They are held until the ended map has been streamed. The parser must not
        start the next map before all entries and the end descriptor of the
        previous one were taken.
+   * - A map ends and waits to be streamed, and a descriptor of the other
+       context arrives.
+     - It is taken at once, unless a held descriptor of the waiting context is
+       ahead of it on the port.
    * - A map ends while the other context's map is still streaming.
      - It waits until that map's last beat is taken. Only one map is streamed
        at a time.
    * - Both contexts' maps end.
      - Maps leave in the order in which they ended. When both end in the same
-       cycle, context 0 leaves first.
+       cycle, context 0 leaves first. A map that completed while the previous
+       map of its context was held ends when that map has been streamed.
    * - The stream is back-pressured (``tready`` low or ``STREAM_HOLD`` set).
      - The presented beat stays. Entries of the streaming context's next map
        wait at their lanes, while the other context goes on filling and growing its map. If it
@@ -455,8 +473,9 @@ bucket, context or resource, the outcome or that the order is free.
    * - An AHB transfer arrives while the core is in reset.
      - It is answered normally, as in `Resets`_.
    * - Both contexts use one bank.
-     - Their rows are apart, and they share only the bank's SRAM port.
-       Neither changes the other's outcome.
+     - Their rows are apart. They share the bank's queue, the tile's FIFO and
+       SRAM port, and the rehash buffer, which one context's rehash at a time
+       uses. Neither changes the other's outcome.
 
 
 Scan
@@ -465,17 +484,20 @@ Scan
 ``scan_in`` and ``scan_out`` use the same bit numbers. Each chain lies within
 one partition instance and one clock domain.
 
-=============== ================ ===========
-bits            chains of        clock
-=============== ================ ===========
-``[5:0]``       ``u_tile0``      ``clk``
-``[11:6]``      ``u_tile1``      ``clk``
-``[17:12]``     ``u_tile2``      ``clk``
-``[23:18]``     ``u_tile3``      ``clk``
-``[31:24]``     ``u_ingress``    ``clk``
-``[35:32]``     top              ``clk``
-``[36]``        top              ``fclk``
-=============== ================ ===========
+=============== ================ =========== =========================
+bits            chains of        clock       flops a chain
+=============== ================ =========== =========================
+``[5:0]``       ``u_tile0``      ``clk``     459 or 460
+``[11:6]``      ``u_tile1``      ``clk``     459 or 460
+``[17:12]``     ``u_tile2``      ``clk``     459 or 460
+``[23:18]``     ``u_tile3``      ``clk``     459 or 460
+``[37:24]``     ``u_ingress``    ``clk``     at most 1,000
+``[47:38]``     top              ``clk``     785 or 786
+``[48]``        top              ``fclk``    169
+=============== ================ =========== =========================
+
+Tile *k* has bits ``[6k +: 6]``. The lengths of the tile and top chains are
+those of the stitched layout, and every chain holds at most 1,000 flops.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 10 ns. In ``func`` mode both are 0.
@@ -486,11 +508,12 @@ Partition ports
 
 This section is for integration of the partitions into the top. Each partition
 output comes straight from a flop and each input goes into a flop with at most
-one or two gates in front. Each partition takes 400 ps of a port's path and
-leaves 810 ps outside it, as derived in *Dosso-MFM specification*, section Port
-budgets. Both partitions also have ``clk``, ``rst_n`` (the core reset, already
-synchronous to ``clk``, which each partition registers once more), ``scan_en``,
-``test_mode``, ``scan_in`` and ``scan_out`` (6 chains in a tile, 8 in the
+one or two gates in front. Each spine port of a partition is constrained with
+500 ps outside it in both directions, which leaves 710 ps inside, as derived in
+*Dosso-MFM specification*, section Port budgets. Both partitions also have
+``clk``, ``rst_n`` (the core reset, already synchronous to ``clk``, which each
+partition registers once more and times as a data input), ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out`` (6 chains in a tile, 14 in the
 ingress).
 
 Codes
@@ -561,7 +584,9 @@ The tile sends one beat for each ``OP_INSERT`` and ``OP_MOVE_INSERT``, and none
 for the other operations. The bus has no back-pressure, and the ingress takes a
 beat from each tile in each cycle. ``res_move`` and ``res_replace_only`` echo the
 request, so the ingress can tell which results free a reserved entry of the
-rehash buffer and which ones count against the map.
+rehash buffer and which ones count against the map. A replace-only result
+other than ``OUT_MISSED`` frees its probe's entry, and replace-only results are
+never counted.
 
 Return bus
 ----------
@@ -586,15 +611,19 @@ name                  dir.  width  meaning
 
 After reset a tile holds 4 drain credits and 4 move credits. Each drain beat
 spends a drain credit, and each move or missed beat spends a move credit. A tile
-grants a move-read or a drain row read only while it holds two credits of that
-kind for it, and a replace-only probe only while it holds one move credit. A
-missed beat has ``has_entry`` set and its ``done`` has no meaning.
+grants a move-read or a drain row read only while it holds as many credits of
+that kind as the row gives beats (two when both slots are taken, else one). It
+grants a replace-only probe only while it holds one move credit, and gets that
+credit back when the probe ends with an outcome other than ``OUT_MISSED``.
+A missed beat has ``has_entry`` set and ``done`` clear. A row of two beats
+gives them in two cycles running.
 
 Move bus
 --------
 
-The top's merge drives this bus into the ingress, one beat a cycle at most,
-without back-pressure.
+The top's merge drives this bus into the ingress through its output register and
+one spine stage, one beat a cycle at most, without back-pressure. The ingress
+has reserved a rehash buffer entry for each beat that carries an entry.
 
 ===================== ===== ====== ============================================
 name                  dir.  width  meaning
@@ -628,4 +657,7 @@ name                  dir.  width  meaning
 
 Directions are those of the ingress. The ingress sends ``drn_valid`` only when no
 ``drn_done`` is outstanding, so one map drains at a time and ``drn_overflow``
-belongs to the map that is being streamed.
+belongs to the map that is being streamed. The top carries ``drn_valid`` and
+``drn_overflow`` through one register and leaves ``drn_ctx`` unconnected. It
+sends ``drn_done`` through one register after the output slice has registered
+the acceptance of the ``tlast`` beat.

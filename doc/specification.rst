@@ -14,6 +14,11 @@ The block is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 Its ports, word formats, registers and the outcome of requests that meet are
 specified in *Dosso-MFM interface*.
 
+Figures in this document are marked as estimates where they come from the
+plan and as measured where they come from the built design. Each measured
+figure names its source (a testbench run, the reference model's port report,
+synthesis, or a numbered run of the layout flow).
+
 
 Levels and names
 ================
@@ -28,29 +33,40 @@ drain assembler and the register block.
    * - level
      - module
      - instances
-     - cells (estimate)
+     - cells, estimate
+     - cells, measured
      - macros
    * - top
      - ``mfm``
      - 1
      - 10,000 of its own
+     - about 14,900 of its own, 8,025 flops
      - none
    * - ingress partition
      - ``mfm_ingress``
      - ``u_ingress``
      - 22,000
+     - about 28,700, 12,770 flops
      - none
    * - bank tile partition
      - ``mfm_tile``
      - ``u_tile0`` to ``u_tile3``
      - 20,000 each
+     - about 10,600 each, 2,760 flops, 17 clock gates
      - 2 x ``fakeram_256x128``, 1 x ``fakeram_256x64``
 
-That is about 112,000 cells and 12 SRAM macros. The cell counts are estimates
-until the first synthesis. The parameter that moves the size most is
-``BANK_QUEUE_DEPTH`` in ``mfm_ingress``. It is planned at 4 and accepted from 2
-to 6, and it is set at the first synthesis to come nearest the planned total.
-The throughput estimates below assume 4.
+The measured counts are from the first synthesis (ASAP7 LVT, SS), before clock
+tree and repair. The plan came to about 112,000 cells and 12 SRAM macros. The
+built design has about 4 x 10,600 + 28,700 + 14,900 = 86,000 cells, under the
+estimate because the tiles came out at about half their planned size.
+
+The parameter that moves the size most is ``BANK_QUEUE_DEPTH`` in
+``mfm_ingress``. It was planned at 4 and accepted from 2 to 6, to be set at the
+first synthesis to come nearest the planned total. The ingress measured 21,801,
+24,575 and 27,049 cells at depths 2, 4 and 6 with a rehash buffer of 16
+entries. Since even depth 6 leaves the block under the planned total, the depth
+is 6. The rehash buffer was later raised to 24 entries (see `Rehash buffer`_),
+which brings the ingress to about 28,700 cells.
 
 Shared widths, codes and the hash function are in ``rtl/mfm_pkg.sv``. SRAMs,
 clock gates and synchronizers are used only through their wrappers
@@ -72,9 +88,11 @@ fabric    ``fclk`` 2.5 ns (400 MHz), asynchronous    75 ps     8 ps     AHB-Lite
                    to ``clk``
 ========= ======== ================================= ========= ======== =======================================
 
-Setup is checked at SS (0.63 V, 100 C) and hold also at FF. There are two modes.
-In ``func`` the inputs ``scan_en`` and ``test_mode`` are 0. In ``shift`` both
-are 1 and both clocks run at 10 ns (100 MHz).
+Setup is checked at SS (0.63 V, 100 C) and hold also at FF, with 5% early and
+late derates on cells and wires and 10% on the SRAMs, whose model has one
+corner only. There are two modes. In ``func`` the inputs ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both are 1 and both clocks run at 10 ns
+(100 MHz).
 
 Three kinds of signal cross between the clocks, all in the top. The event
 counters and the core reset state go from ``clk`` to ``fclk``, and
@@ -82,11 +100,14 @@ counters and the core reset state go from ``clk`` to ``fclk``, and
 ``mfm_sync``. The counters are kept as Gray codes. A Gray counter that moves by
 one on a clock edge changes one bit. A sampled value is then one that the
 counter held, provided that the bits arrive within one ``clk`` period of each
-other.
-The crossing paths are therefore held to a maximum delay of one ``clk`` period.
-``PAIRS`` can move by two on one edge, and *Dosso-MFM interface* says what a read
-of it returns. `Resets`_ lists what each side does when one clock domain is
-reset.
+other, so the crossing paths are held to a maximum delay of one ``clk`` period.
+
+A stream beat can carry two pairs, but the ``PAIRS`` counter must also step by
+one at a time. The accepted pairs therefore go into a small backlog, and the
+Gray counter takes one pair from it in each cycle. The assembler packs at most
+one pair a cycle, so the backlog stays at a few pairs and ``PAIRS`` trails the
+stream by a few ``clk`` cycles at most. `Resets`_ lists what each side does when
+one clock domain is reset.
 
 
 Data path
@@ -139,22 +160,46 @@ cleared or the core is reset, and it is not used alone.
 Ingress
 -------
 
-Each lane has an input register with a skid slot. The CRC-32C takes two pipeline
-stages and ends in the bank select. A round-robin arbiter per bank moves one
-word a cycle into that bank's queue (depth ``BANK_QUEUE_DEPTH``). Each bank
-queue drives one request bus through a request output register, and a request is
-sent only with a credit from its tile.
+Each lane has an input register with a skid slot behind it, then the two
+stages of its CRC-32C. The word that leaves the second stage carries its hash
+and waits there for its bank. Each word also carries the number of the map it
+belongs to, taken when its port accepted it, so that a word of a context's next
+map can wait behind the current one (see `Map end and drain`_).
+
+Each bank has an arbiter, a queue of ``BANK_QUEUE_DEPTH`` (6) requests and a
+request output register. The arbiter writes one request a cycle into the queue,
+in this order of priority:
+
+#. the word from the rehash buffer,
+#. a move-read,
+#. a drain request,
+#. lane words, round robin over the four lanes.
+
+The queue head moves to the request output register whenever the ingress holds
+a credit for that tile. The ingress holds six credits per tile after reset, one
+for each entry of the tile's input FIFO.
 
 The map controller keeps, for each context, the active region, the size code,
-the overflow flag, the sum of descriptor counts and the count of entries
-received, whether the end descriptor has been seen, the state (filling, ended or
-draining) and the rehash state. It also keeps the entry estimates described in
-`Counting`_.
+the overflow flag, the counts of `Counting`_, the sum of descriptor counts and
+the count of entries received, whether the end descriptor has been seen, and
+the context's state.
 
-The rehash engine has a second CRC unit and a small buffer. Move-reads, and
+============== ============================================================ ==========================
+state          meaning                                                      lane inserts
+============== ============================================================ ==========================
+filling        the map takes entries                                        normal or replace-only
+grow wait      the map has switched to its new region and waits until no    normal only
+               insert to its old region is in flight
+move           the rehash engine moves the old region                       normal only
+settle         the rehash is done with a threshold or the limit reached,    none
+               and the context waits until it is quiet
+drain          the map drains and waits for the last beat to be taken       none (held)
+============== ============================================================ ==========================
+
+The rehash engine has a second CRC unit and the rehash buffer. Move-reads, and
 inserts that may come back as missed, are issued only against space reserved in
-that buffer. A returned entry therefore does not wait for a bank queue. The
-buffer has priority over the lanes at each bank's arbiter.
+that buffer. A returned entry therefore never waits for a bank queue, and the
+move bus needs no back-pressure.
 
 Buses between the levels
 ------------------------
@@ -168,33 +213,42 @@ Each tile has three buses to the rest of the block. Their fields are tabled in
   tile takes a request out of its input FIFO.
 * The result bus (``res_``) carries one beat for each insert and move-insert,
   with its outcome, context, region, a ``move`` bit and a ``replace_only`` bit.
-  A replace-only result other than ``MISSED`` frees the probe's reserved entry
-  of the rehash buffer. The bus has no back-pressure.
+  Both bits echo the request. The ingress needs ``replace_only`` to tell the
+  results of replace-only probes, which are not in the counts and each hold a
+  reserved buffer entry, from those of normal inserts. A replace-only result
+  other than ``MISSED`` frees the probe's entry. The bus has no back-pressure.
 * The return bus (``ret_``) carries stored entries back to the top, each beat
   marked drain, move or missed, with a ``done`` marker at the end of a row or a
   region. The top returns a drain credit and a move credit, one for each beat of
   that kind that it frees.
 
 Between the top and the ingress run the move bus (``mv_``), which carries moved
-and missed entries back into the rehash engine without back-pressure, and the
+and missed entries back into the rehash buffer without back-pressure, and the
 drain hand-shake (``drn_valid``, ``drn_ctx``, ``drn_overflow`` and
-``drn_done``).
+``drn_done``). The top leaves ``drn_ctx`` unconnected, because the stream
+carries no context.
 
 Bank tile
 ---------
 
 A request enters the tile's input FIFO (``TILE_FIFO_DEPTH``, 6 entries), which
-covers the credit round trip of about six cycles. A scheduler grants the single
-SRAM port once a cycle, in this order of priority:
+covers the credit round trip of six cycles from the ingress's output register
+through the spine and back. The FIFO entries are the tile's input register. A
+scheduler grants the single SRAM port once a cycle. An operation has its row
+address at the macros in its grant cycle, its read data is registered beside
+the macros at the next edge, and the decision stage works on that registered
+row in the cycle after. Priority is as follows.
 
-#. a write,
-#. a recirculated probe,
-#. a move-read,
-#. a drain read,
-#. a new probe from the FIFO.
+#. The probe in the decision stage, when it writes its row or goes on to the
+   next bucket, takes the port over whatever the scheduler picked.
+#. A pending move-read.
+#. Drain row reads and new probes from the FIFO head, which take turns when
+   both are ready.
 
-A fairness rule lets drain reads and new probes each make progress when both
-wait. A grant captures the row address in the three SRAMs at once.
+Move-reads and drains leave the FIFO without the port. A move-read waits in a
+pending register until it is granted, and a drain starts the drain sequencer
+once no probe or move-read of its region is in the pipeline. A new probe leaves
+the FIFO when it is granted.
 
 An insert probes from its home bucket within the region and size that the
 request names. The tile compares both slots' key and tag, the sequence numbers
@@ -207,81 +261,115 @@ and the occupancy bits of the row, and decides as follows.
   slot (``ADDED``).
 * If no slot matches and both are taken, the probe goes on to the next bucket,
   wrapping within the region.
-* If the probe comes back to its home bucket, it ends without a write
-  (``DROPPED``). No probe can circle forever.
+* If the next bucket would be its home bucket again, the probe ends without a
+  write (``DROPPED``). No probe can circle forever.
 
 A match is searched over both slots before a free slot is used. "Newer" comes
 from a small separate module, ``mfm_seq_compare`` (inputs ``new_seq`` and
 ``stored_seq``, output ``newer``), so that the compare can be changed without
 touching the rest of the tile. In this design ``newer`` is ``new_seq >
-stored_seq`` as unsigned numbers, and equal numbers keep the stored entry.
+stored_seq`` as unsigned numbers, and equal numbers keep the stored entry. The
+decision merges the new entry into the row, so the other slot is written back
+as it was read.
 
-The SRAM read data is registered beside the macros, and the replace decision
-takes the next cycle. It drives the write enables and write data, and since a
-write always wins the port it goes straight to the macros. The decision path
-from registered read data to write enable is one cycle by design.
+The decision path from the registered row to the write enables is one cycle by
+design. Since a write always wins the port, it goes straight to the macros.
 
-The in-flight window holds the bucket address and row data of each request
-between its read grant and its write. A probe to a bucket in the window waits
-for that write, or takes the row data from the window, and does not read a stale
-row from the SRAM. A second insert to a bucket therefore always sees the first
-one's result.
+Two probes of one bucket must not both read the row before the first one
+writes it. The tile handles this in the scheduler and in a one-deep window.
+
+* When the probe in the decision stage writes, it takes the port, so no new
+  probe is granted in that cycle. The next probe reads the row after the write.
+* When the probe in the read stage is on the same row as the FIFO head, or as
+  the next bucket of a probe that goes on, the later probe does not read the
+  SRAM. One cycle later it takes the earlier probe's merged row from the
+  decision stage instead (forwarding).
+* Move-reads and drain rows wait while a probe of their row is in the read
+  stage. They never meet a probe in normal operation, because a move-read reads
+  the old region and a drain starts only once its map is quiet.
+
+A second insert to a bucket therefore always sees the first one's result.
+
+The bitmap of the FIFO head's row is looked up one cycle ahead. When the head is
+an insert whose home bucket is empty and not in the window, the entry is
+written into slot 0 at its grant, without a read (fast path, ``ADDED``). A
+replace-only probe whose home bucket is empty ends as ``MISSED`` without any
+SRAM access. A request that reaches the head of an empty FIFO has no look-up
+yet, and is probed with a read.
 
 The other operations use the same port.
 
 * A replace-only insert (``replace_only`` = 1) probes like an insert and
   replaces or keeps in the same way. Where a normal insert would add or drop it
   writes nothing, ends as ``MISSED`` and sends the entry back on the return bus
-  as a missed beat. The tile grants such a probe only while it holds one move
-  credit for it.
+  as a missed beat (``has_entry`` = 1, ``done`` = 0). The tile grants such a
+  probe only while it holds one move credit for it, and gives the credit back
+  when the probe ends with any other outcome.
 * A move-insert is an insert whose result has ``move`` = 1. It is never
   replace-only.
 * A move-read reads one row of a region, returns each valid slot as a move beat
   and sets ``done`` on the row's last beat. An empty row gives one beat without
-  an entry and with ``done``. The row's occupancy bits are cleared. The tile may
-  skip the SRAM read for a row that the bitmap shows empty. A move-read is
-  granted only while the tile holds two move credits for it.
-* A drain reads every occupied row of a region, all 64 rows whatever the size,
-  returns each entry as a drain beat and sets ``done`` on the last one. An empty
-  region gives one beat without an entry and with ``done``. The region's
-  occupancy bits are cleared. Each row read is granted only while the tile holds
-  two drain credits for it.
+  an entry and with ``done``, and its SRAM read is skipped. The row's occupancy
+  bits are cleared at the grant.
+* A drain copies the region's occupancy bits, all 64 rows whatever the size,
+  into the drain sequencer and clears them in the bitmap in the same cycle. The
+  sequencer then offers the occupied rows one by one. Each is read and returned
+  as drain beats, and the last beat of the last row sets ``done``. An empty
+  region gives one beat without an entry and with ``done``.
 
-Move-reads and drains give no result beat. Because drain and move credits are
-kept apart, a stalled stream cannot hold up a rehash.
+A move-read or a drain row is granted only while the tile holds exactly as many
+credits of its kind as the row has beats (one, or two when both slots are
+taken). A row of two beats fills the return register in two cycles running, so
+in the cycle after its grant the tile grants nothing else that gives a return
+beat. Move-reads and drains give no result
+beat. Because drain and move credits are kept apart, a stalled stream cannot
+hold up a rehash.
+
+A probe that hits its home bucket writes two edges after its grant. Its result
+is registered on the result bus at the same edge.
 
 Top
 ---
 
-The top has one register stage (the spine stage) on each request, result and
-return bus and on each credit, placed in the spine between the ingress and the
-tiles.
+Every bus between the ingress and the tiles crosses the spine through one
+register stage in the top. The request buses and the return buses have a
+register stage whose data is clocked only with valid. The result buses, the
+request credits and the drain hand-shake pass through plain registers, and the
+return credits come straight from the return router's credit register. The
+move bus has two stages, the merge's output register and a spine stage behind
+it.
 
 The return router sends each tile's return beats into one of two FIFOs of four
-beats each, one for drain beats and one for move and missed beats. Popping a
-beat pulses the matching credit back to its tile through the spine stage. A
-round-robin merge takes one move or missed beat a cycle from the four move FIFOs
-and registers it onto the move bus, with the number of the tile it came from.
-The ingress has reserved room for each such beat, and the move bus has no
-back-pressure.
+beats each, one for drain beats and one for move and missed beats. Each FIFO is
+as deep as the tile's credits of its kind. Popping a beat pulses the matching
+credit back to its tile. A round-robin merge takes one move or missed beat a
+cycle from the four move FIFOs and registers it with the number of the tile it
+came from, and the spine stage behind it drives the move bus. The ingress has
+reserved room for each such beat.
 
-The drain assembler starts a map when it receives ``drn_valid`` with the context
-and the map's overflow flag. It takes drain beats from the four drain FIFOs
-round robin and packs two pairs a stream beat. It sets ``tlast`` on the map's
-last beat, once all four tiles have sent ``done``. An output register slice next
-to the east edge drives ``m_axis_*``. When the ``tlast`` beat is accepted the
-assembler pulses ``drn_done`` to the ingress. While ``CTRL.STREAM_HOLD`` is set
-the assembler presents no new beat.
+The drain assembler starts a map when it receives ``drn_valid`` with the map's
+overflow flag. In each cycle it takes one drain beat from the four drain FIFOs,
+round robin, into a pick register, and packs its pair into a beat register of
+two pairs. A full beat is held until the next pair arrives or the map's end is
+known, so that the last beat of a map can carry ``tlast``. Once all four tiles
+have sent ``done``, the held beat (two pairs, one pair, or none for an empty
+map) leaves with ``tlast``. An output register slice next to the east edge
+drives ``m_axis_*``. It has a main register and a skid register, so that
+``tready`` reaches only the main register's load. When the ``tlast`` beat is
+accepted the slice registers the event, and the top sends ``drn_done`` to the
+ingress through one more register. While ``CTRL.STREAM_HOLD`` is set the
+assembler presents no new beat, and a beat in the skid register stays there.
 
 The top also holds the AHB-Lite register block on ``fclk`` with its
-synchronizers, and the core reset synchronizer.
+synchronizers, the stream counters, and the core reset synchronizer.
 
 
 Pipeline and latency
 ====================
 
 A lane word reaches its tile's first bucket read in eight clock edges when
-nothing waits. The limit is ten.
+nothing waits. The limit is ten. The latency test measures 8 edges from the
+lane port to the first SRAM access.
 
 ====== ================================================== =========
 edge   stage                                              level
@@ -289,7 +377,7 @@ edge   stage                                              level
 1      lane input register (skid slot beside it)          ingress
 2      CRC-32C, first stage                               ingress
 3      CRC-32C, second stage, bank select                 ingress
-4      bank queue write (round-robin arbiter per bank)    ingress
+4      bank queue write (arbiter per bank)                ingress
 5      request output register (needs a credit)           ingress
 6      spine register                                     top
 7      tile input FIFO write                              tile
@@ -297,14 +385,14 @@ edge   stage                                              level
 ====== ================================================== =========
 
 The two spare edges allow a second spine stage for the far tiles if the first
-global route asks for it. The tile FIFO then grows to 8 entries, because the
-credit round trip grows by two cycles.
+global route of the top asks for it. The tile FIFO then grows to 8 entries,
+because the credit round trip grows by two cycles.
 
 Inside the tile the read data is registered at edge 9 and the decision is made
 in the cycle after it. A probe that hits its home bucket writes at edge 10, and
-its result beat leaves the tile one edge later. The SRAM clock-to-output time of
-218 ps and setup of 50 ps come from the kit's abstract SRAM model, which has one
-corner only. They are estimates.
+its result is registered on the result bus at the same edge. The SRAM
+clock-to-output time of 218 ps and setup of 50 ps come from the kit's abstract
+SRAM model, which has one corner only. They are estimates.
 
 
 Growth, rehash and the map limit
@@ -314,34 +402,45 @@ Counting
 --------
 
 The map controller does not wait for results before it issues more inserts. It
-keeps an estimate that can run ahead of the real count but not fall behind it,
-and that becomes exact when nothing is in flight.
+keeps a count for each context and bank that can run ahead of the real count
+but not fall behind it, and that becomes exact when nothing is in flight.
 
-* For each context, bank and region, the estimate goes up by one when a normal
-  insert or a move-insert to that bank and region is issued, and down by one
-  when its result is anything but ``ADDED``.
-* Replace-only inserts are not counted, because they never add.
-* During a rehash the entries not yet moved are counted too. For each bank this
-  is the old region's count when the move-reads start, less one for each
-  move-insert issued to that bank. A moved entry therefore stays counted while
-  it waits in the rehash buffer.
-* The bank estimate is the bank's count in the active region plus its entries
-  not yet moved. The map estimate is the sum over the four banks.
+* The count goes up by one when a normal insert of that context is issued to
+  that bank. Lane words issued as normal inserts and missed entries sent back
+  as normal inserts both count.
+* It goes down by one when the result of a normal insert or a move-insert is
+  anything but ``ADDED``.
+* Replace-only probes are not counted, because they never add.
+* A move-insert is not counted at issue, because its entry was counted when it
+  was first added. A moved entry therefore stays counted while it waits in the
+  rehash buffer.
 
-A key that is sent again before its move is counted once as added and once as
-not yet moved, until its move-insert comes back as ``REPLACED`` or ``KEPT``. So
-the estimate can run ahead of the map, and it is exact only when no rehash runs,
-no normal insert or move-insert of the context is in flight and no missed entry
-of the context waits in the rehash buffer.
+The map count is the sum of the four bank counts. A key that is sent again
+before its move is counted once in the old region and once as added in the new
+one, until its move-insert meets it and comes back as ``REPLACED`` or ``KEPT``.
+So the count can run ahead of the map, and it is exact only when no insert of
+the context is in flight and no missed entry of the context waits in the
+rehash buffer.
+
+The counts and their flags are registered. A request is counted at the edge
+after it is written into its bank queue and reaches the bank count at the edge
+after that. The bank flags (the bank thresholds below) are registered from the
+bank counts and see an issue 3 cycles after it. The map count and the map flags
+(the map threshold, the room flag and the limit flags) take one more stage, 4
+cycles. After a doubling the flags of the old size are ignored for 4 cycles.
+
+A context is quiet when no insert of it of any kind is in flight, no ``MISSED``
+result of it waits for its entry to reach the buffer, and it has issued nothing
+in the last three cycles. A quiet context that is filling has an exact count.
 
 Growth
 ------
 
-A map doubles when its estimate reaches 75% of its capacity, or when any bank's
-estimate reaches 75% of that bank's slots. The bank test is needed because keys
-fall on banks unevenly. For example, at 8 buckets a bank a map has 64
-slots and doubles at 48 entries, but a bank that already holds 12 entries
-triggers the doubling earlier.
+A map doubles when its count reaches 75% of its capacity, or when any bank's
+count reaches 75% of that bank's slots. The bank test is needed because keys
+fall on banks unevenly. For example, at 8 buckets a bank a map has 64 slots and
+doubles at 48 entries, but a bank that already holds 12 entries triggers the
+doubling earlier.
 
 ============ ================ ============= =============== =========== ===============
 size code    buckets a bank   map slots     map threshold   bank slots  bank threshold
@@ -354,57 +453,117 @@ size code    buckets a bank   map slots     map threshold   bank slots  bank thr
 
 A map does not grow beyond 64 buckets a bank. A doubling runs as follows.
 
-#. New inserts of the context go to the other region at the next size from the
-   next issue on.
+#. While a threshold flag is set, the context issues no normal insert. A
+   filling context then switches at once. New inserts go to the other region at
+   the next size from the next issue on. A map that has ended and has no words
+   left in the lanes does not grow, because it drains next.
 #. The controller waits until no insert to the old region is in flight (all its
-   results are back).
-#. It issues a move-read for each row of the old region (rows 0 to buckets - 1)
-   in each bank, each only when two entries of the rehash buffer are reserved
-   for it.
-#. Each moved entry goes through the rehash engine's CRC and is inserted into the
-   new region as a move-insert with its sequence number and tag, ahead of
-   lane words at the bank arbiter. Last-wins settles any key that was inserted
-   anew in the meantime.
-#. The rehash is done when all move-reads have their ``done`` beats back and all
-   move-inserts have their results.
+   results are back) and the rehash engine is free. There is one engine, and it
+   serves one context at a time. When both contexts wait, context 0 goes first.
+#. The engine issues a move-read for each row of the old region (rows 0 to
+   buckets - 1), row by row and bank 0 to 3 within a row. Each is issued only
+   when two entries of the rehash buffer are reserved for it.
+#. Each moved entry goes through the rehash engine's CRC and is inserted into
+   the new region as a move-insert with its sequence number and tag, ahead of
+   every other request at its bank's arbiter. Last-wins settles any key that was
+   inserted anew in the meantime.
+#. The rehash is done when all move-reads are issued and have their ``done``
+   beats back, every moved entry has left the buffer, and all move-inserts have
+   their results.
 
-The old region's occupancy bits are cleared row by row by the move-reads. A
-doubling that starts outside a rehash starts on the estimate at once, because an
-early doubling is harmless. If the estimate reaches a threshold of the new size
-while a rehash runs, lane issue for that context stalls until the rehash is done
-and nothing is in flight, and the exact count then decides whether to double
-again. A second doubling therefore always waits for the first.
+The old region's occupancy bits are cleared row by row by the move-reads. Normal
+inserts go on during the rehash while no flag is set. A doubling that starts
+outside a rehash starts on the count at once, because an early doubling is
+harmless. If a threshold of the new size, or the room limit, is reached while a
+rehash runs, lane issue for that context stops. When the rehash is done the
+context settles until it is quiet, and the exact count then decides whether to
+double again. A second doubling therefore always waits for the first.
+
+Rehash buffer
+-------------
+
+The rehash buffer holds 24 entries and is shared by both contexts. It stores
+moved entries and missed entries as they arrive from the move bus, each in the
+lowest free slot. In every cycle the lowest eligible entry is picked, hashed
+again in two stages and offered to its bank's arbiter. A moved entry is always
+eligible. A missed entry is eligible only while its context is filling and its
+map has room, is below the limit or is sealed (see `The 384-entry limit`_).
+
+Every entry that can come back is reserved before its request is issued, so a
+beat never finds the buffer full.
+
+================================= ============== ===================================================
+request                           entries held   freed when
+================================= ============== ===================================================
+move-read                         2 for its row  its ``done`` beat arrives, for each entry that the
+                                                 row did not use, and when each moved entry leaves
+                                                 as a move-insert
+replace-only probe from a lane    1              its result is not ``MISSED`` (a missed entry comes
+                                                 back into it)
+missed entry sent back            its own        it goes as a normal insert or is dropped (it keeps
+                                                 the entry when it goes again as replace-only)
+================================= ============== ===================================================
+
+A lane's replace-only word for bank *b* (0 to 3) is issued only while at least
+*b* + 1 entries are free, and two more while a move-read waits for its
+reservation. Four banks can then each take an entry in the same cycle, and
+replace-only probes cannot starve the other context's rehash. The entry is
+taken only in a cycle in which the word can win its bank's arbiter, which means
+the queue has room and no rehash word, move-read or drain request wants that
+bank. If the word then loses the lanes' round robin, the entry is given back in
+the next cycle.
+
+The buffer was first built with 16 entries. Near the limit nearly every insert
+is a replace-only probe that holds an entry for its round trip, and 16 entries
+held back seven of eight measured 383-key pools. With 24 entries the bench
+figures rose from 1,152 to 1,196 (``entries_per_kcycle``), from 452 to 507
+(``distinct_entries_per_kcycle``) and from 766 to 777
+(``near_limit_entries_per_kcycle``, seed 1), for about 1,800 more ingress cells.
 
 The 384-entry limit
 -------------------
 
 A map holds at most 384 entries (75% of 512). Replacements must go on at full
-speed in a full map, and the limit is enforced without stalls.
+speed in a full map, and the limit is enforced without stalling them.
 
-* A normal insert is issued only while the map estimate is below 384.
-* Otherwise the insert is issued with ``replace_only`` = 1, against one reserved
-  entry of the rehash buffer. If it finds its key it replaces or keeps as usual.
-* If it does not find its key it comes back ``MISSED`` on the move bus and waits
-  in its buffer entry until it is issued again. It goes as a normal insert if
-  the estimate has fallen below 384, and otherwise once more as replace-only.
-* When the count becomes exact at 384 (no rehash, no normal insert in flight,
-  384 confirmed adds), the context issues no new lane insert until every
-  replace-only insert in flight has resolved, either with a result other than
-  ``MISSED`` or with its entry back in the buffer. From then on the map is full
-  until it drains. Entries already waiting in the buffer go out once more as
-  replace-only, and a missed entry that arrives after that point is dropped and
-  sets the overflow flag, because its key is new to a map of 384 entries. The
-  pause matters because a missed entry that was issued before the map was full
-  may meet its key later, when an insert of the same key has been added in the
-  meantime, and must be tried again rather than dropped.
+* At 8 to 32 buckets a bank the thresholds keep every map well below the limit.
+* At 64 buckets a normal insert is issued only while the map count is at most
+  368. The 16 entries of margin cover the 4 cycles in which the room flag does
+  not yet see an issue, at up to 4 issues a cycle (one per bank).
+* Above 368, lane words of a filling context are issued as replace-only probes,
+  each against one reserved buffer entry. A probe that finds its key replaces
+  or keeps as usual.
+* Replace-only probes are issued only at 64 buckets when there is no room, and
+  never during a rehash. If the count passes 368 while the map grows to 64
+  buckets, the context's lane words wait until the rehash has settled.
+* A probe that does not find its key ends as ``MISSED``, and its entry comes
+  back over the move bus into its reserved buffer entry. While the map count is
+  at most 368 the entry goes back as a normal insert. Between 369 and 383 a
+  missed entry goes back as a normal insert only when the map has had no room
+  for four cycles and no other missed entry went back as a normal insert in the
+  last four cycles, so that each one sees the count of the one before.
+  Otherwise it is probed again as replace-only. At 384 or above missed entries
+  wait in the buffer.
+* A map at 64 buckets is sealed when its count is exact at 384 and the context
+  is quiet. At that point every missed entry of the map is in the buffer. Each
+  of them is retried once as replace-only, because another insert of its key
+  may have been added after its probe. A miss after the seal, from a lane word
+  or from such a retry, is dropped and sets the overflow flag, because its key
+  is new to a map of 384 entries.
 * A ``DROPPED`` result, from a bank whose 128 slots are full at 64 buckets, also
   sets the overflow flag.
 
-For example, a map that holds 383 keys and receives a steady run of repeats has
-several replacements in flight at any time, each counted as added until its
-result comes back. Its estimate therefore sits at 384 or above. The inserts
-issued then are replace-only, find their keys and replace as usual, and only a
-truly new key waits for the exact count.
+The margin and the rule of one missed entry at a time keep the count at or
+below 384, so the limit is never passed. For example, a map that holds 383 keys
+and receives a steady run of repeats issues every lane word as a replace-only
+probe. Each one finds its key,
+the count stays at 383 and nothing waits. A new key's probe misses, its entry
+goes back as a normal insert and is added, and the map holds 384. The next new
+key misses and waits in the buffer. The map is sealed when the context next
+becomes quiet, which happens at the latest when its traffic stops at the map's
+end, or earlier if waiting entries fill the buffer so that no more replace-only
+words can be issued. The waiting key is then retried, misses again and is
+dropped.
 
 Which new key is dropped when a map overflows is free, because lanes race.
 
@@ -414,23 +573,42 @@ Map end and drain
 
 A map ends in the cycle in which a descriptor with ``end`` set has arrived for
 its context and the entries received equal the sum of the descriptor counts
-since the map began (the end descriptor's count included). From that cycle
-the ingress holds the context's entries at the lane heads and its descriptors
-until the map has drained. A lane whose head word belongs to a held context
-stalls, and the other lanes go on.
+since the map began (the end descriptor's count included). The ingress counts a
+word or descriptor one cycle after its port takes it.
 
-A map is drained once it has ended, its rehash is done, nothing of it is in
-flight and the drain assembler is free (no ``drn_done`` outstanding). The
-ingress then pulses ``drn_valid`` with the context and the overflow flag and
-sends a drain request for the active region to all four tiles. Only one map
-drains at a time, and the overflow flag that the assembler holds belongs to the
-map it is streaming.
+From that cycle the context is held until its map has drained. Words of the
+context's next map wait at the end of their lane's hash stages, because their
+map number is not yet the context's current one. A lane goes on taking words
+until its input register, skid slot and both hash stages hold one each, and then
+holds ``ready`` low. The other lanes go on.
 
-When the assembler's ``tlast`` beat is accepted it pulses ``drn_done``. The
-ingress then releases the context (region 0, 8 buckets, counts and overflow
-flag cleared) and its lanes and descriptors flow again. Maps leave in the order
-in which they ended. If both contexts end in the same cycle, context 0 drains
-first.
+Descriptors follow these rules.
+
+* A descriptor of a free context is taken as usual, also while the other
+  context's map waits to drain.
+* A descriptor of a held context is taken and counted at once towards the next
+  map, so that the words behind it keep to their own map. The port then stays
+  closed until the held map has drained.
+* While any map has ended or may end, each taken descriptor closes the port for
+  one cycle, so that at most one descriptor of a held context gets in.
+
+A map that completes while the previous map of its context still waits to drain
+ends when that map drains.
+
+A map is drained once it has ended, it is filling (no rehash and no settling),
+its context is quiet, no word of the map is left in the lanes, no missed entry of
+it waits in the rehash buffer, no other map is draining (no ``drn_done``
+outstanding), and it is the oldest ended map. The ingress then pulses
+``drn_valid`` with the overflow flag and sends a drain request for the active
+region to all four bank queues. Maps drain strictly in the order in which they
+ended, and if both contexts end in the same cycle, context 0 drains first. Only
+one map drains at a time, so the overflow flag that the assembler holds belongs
+to the map it is streaming.
+
+When the assembler's ``tlast`` beat is accepted the top pulses ``drn_done``.
+The ingress then releases the context (region 0, 8 buckets, counts, flags,
+seal and overflow flag cleared), its next map becomes the current one, and its
+lanes and descriptors flow again.
 
 The order of pairs within a map is free. An empty map is one beat with ``tkeep``
 all zero and ``tlast`` set.
@@ -447,7 +625,7 @@ busiest tile sets the rate, not the mean.
 work                             SRAM accesses
 ================================ ====================================================
 insert                           one write, plus one read for each bucket of its
-                                 chain that holds an entry and is not in the window
+                                 chain that holds an entry and is not forwarded
 replace-only insert that misses  one read for each bucket of its chain
 moved entry                      its share of a move-read, plus an insert
 drain                            one read per occupied row
@@ -489,29 +667,73 @@ this workload near 1 / 1.3 = 0.77 entries a cycle. It is reported with its
 figure and this cause and has no target.
 
 A map held just under the limit is covered by a third workload, which sends
-long messages with keys from a pool of 383.
+two messages of 2,400 entries with keys from a pool of 383.
 
-The reference model counts these accesses before any RTL exists, recirculation
-included, and the testbench measures the entry rate. The testbench prints each
-figure as the entries accepted per 1,000 cycles from the first to the last
-accepted entry, over at least four messages.
+The reference model counts these accesses, recirculation included, and its
+port report runs 400 messages of each of the first two workloads at 1.0
+entries a cycle, with window hits counted as reads. The testbench measures the
+entry rate. It prints each figure as the entries accepted per 1,000 cycles from
+the first to the last accepted entry (8 messages for the throughput workload, 4
+for distinct keys, 2 near the limit).
 
-**Measured port occupancy and throughput (to be measured).** The estimates above
-are first estimates only.
+.. list-table:: Port occupancy and throughput
+   :header-rows: 1
+   :widths: 46 27 27
 
-============================================== =================== ================
-figure                                         estimate or target  measured
-============================================== =================== ================
-model, throughput workload, mean tile          0.7 (estimate)      to be measured
-model, throughput workload, busiest tile       0.8 (estimate),     to be measured
-                                               below 0.9 (target)
-model, distinct-key workload, mean tile        1.0 (estimate)      to be measured
-model, distinct-key workload, busiest tile     1.3 (estimate)      to be measured
-model, near-limit workload, busiest tile       none                to be measured
-bench ``FIGURE entries_per_kcycle``            1,000 (target)      to be measured
-bench ``FIGURE distinct_entries_per_kcycle``   770 (estimate)      to be measured
-bench ``FIGURE near_limit_entries_per_kcycle`` none                to be measured
-============================================== =================== ================
+   * - figure
+     - estimate or target
+     - measured
+   * - model, throughput workload, mean tile
+     - 0.7 (estimate)
+     - 0.666
+   * - model, throughput workload, busiest tile over the run
+     - 0.8 (estimate), below 0.9 (target)
+     - 0.673
+   * - model, throughput workload, busiest tile per message
+     -
+     - 0.788 mean, 1.066 largest, 69 of 400 messages above 85% and 23 above 90%
+   * - model, throughput workload, rate that the port allows
+     -
+     - 1.27 entries a cycle
+   * - model, distinct-key workload, mean tile
+     - 1.0 (estimate)
+     - 1.071
+   * - model, distinct-key workload, busiest tile over the run
+     - 1.3 (estimate)
+     - 1.078
+   * - model, distinct-key workload, busiest tile per message
+     -
+     - 1.307 mean, 2.018 largest
+   * - model, distinct-key workload, rate that the port allows
+     - 0.77 (estimate)
+     - 0.77 entries a cycle
+   * - bench ``FIGURE entries_per_kcycle`` (``test=workload``)
+     - 1,000 (target, at least)
+     - 1,196
+   * - bench ``FIGURE distinct_entries_per_kcycle`` (``test=distinct``)
+     - 770 (estimate)
+     - 507
+   * - bench ``FIGURE near_limit_entries_per_kcycle`` (``test=near_limit``)
+     - none
+     - 777 (seed 1), 1,049 mean over seeds 1 to 8
+
+The rate that the port allows is one over the busiest tile's mean per message.
+The busiest tile changes from message to message, which is why its mean per
+message is higher than the busiest tile over the whole run. The throughput
+workload meets its target with the bench at 1,196, or 94% of the 1.27 that the
+port allows. The distinct-key workload stays well under its port bound of 0.77,
+at 507. We have not yet broken down where the rest of its time goes.
+
+The near-limit figure depends on how the pool falls on the banks. Over seeds 1
+to 8 the bench gives 777, 1,082, 1,187, 945, 1,106, 1,063, 1,133 and 1,101.
+Seed 1's pool is bound by one bank's SRAM port. That bank holds 112 of its 128
+slots, and its entries sit 3.7 buckets from home on average. While the map
+sits near the limit (cycles 1,000 to 3,500 of that run) the bank's tile is 97%
+busy and spends 6.3 SRAM accesses on each of its 386 results, which holds the
+whole map to 0.51 entries a cycle in that phase. The run's 777 also counts the
+faster fill before it. Replacements near the limit run as replace-only
+probes and do not stall, so what remains is the length of the probe chains in a
+nearly full bank.
 
 
 Resets
@@ -527,12 +749,13 @@ inside ``mfm_reset_sync``.
 
 ``rst_n`` can be asserted at any time. In the top it goes through
 ``mfm_reset_sync``, whose first two stages clear at once and release on
-``clk`` and whose two plain stages behind them put both the assertion and the
+``clk``, and whose two plain stages behind them put both the assertion and the
 release on a clock edge. The result, ``core_rst_n``, goes to each partition's
-``rst_n`` port and to the top's core logic. Each of them registers it once more
-and drives its logic from that flop. All core logic then enters and leaves reset
-in the same cycle. In ``test_mode`` the synchronizer passes the pin
-straight through.
+``rst_n`` port and to the top. The ingress, each tile and the top register it
+once more in a local flop and drive their logic from that flop, so all core
+logic enters and leaves reset in the same cycle. The partitions time their
+``rst_n`` port as a data input. In ``test_mode`` the synchronizer passes the
+pin straight through.
 
 ====================================== ============================================
 event                                  clk edges after the pin changes
@@ -592,13 +815,13 @@ Crossings under reset
      - fabric reset alone
    * - ``MAPS``, ``OVERFLOW_MAPS``, ``PAIRS``
      - ``clk`` to ``fclk``
-     - The Gray counters clear on ``clk``, and the ``fclk`` side follows them
-       to 0 within three ``fclk`` cycles.
+     - The Gray counters and the pairs backlog clear on ``clk``, and the
+       ``fclk`` side follows them to 0 within three ``fclk`` cycles.
      - The synchronizer flops have no reset and keep following the counters.
    * - ``STATUS.CORE_RESET``
      - ``clk`` to ``fclk``
-     - The source rises with the reset, and the bit reads 1 within three
-       ``fclk`` cycles.
+     - The source is the top's local reset flop. It falls with the reset, and
+       the bit reads 1 within three ``fclk`` cycles.
      - The bit keeps following its source.
    * - ``STREAM_HOLD``
      - ``fclk`` to ``clk``
@@ -614,8 +837,9 @@ section Resets.
 Floorplan
 =========
 
-The die is a 3:2 rectangle, wider than tall, first estimated at 330 x 220 um. It
-is fixed at RTL freeze from the partitions' utilization.
+The die is a 3:2 rectangle, wider than tall. It was first estimated at
+330 x 220 um, and at placement it is 334.1 x 222.75 um. Figures at placement
+may still move until the top is routed.
 
 ::
 
@@ -633,65 +857,81 @@ is fixed at RTL freeze from the partitions' utilization.
                                           m_axis_ on the east edge,
                                           ahb_ on the south edge below the strip
 
-The ingress runs the full height of the west side, with its lane and descriptor
-pins on its west edge and its bus pins on its east edge where the spine meets
-it. The tiles stand in two rows with their ports on the spine edge. The north
-row uses the same tile abstract mirrored about the x axis. The spine is top
-logic, not a plain channel, and carries all east-west buses. Over the partitions
-the top has only M7, which runs north and south and also lands the power drops.
-The east strip holds the drain assembler, its output slice next to the
-``m_axis_`` pins, and the register block above the ``ahb_`` pins.
+The ingress runs the full height of the west side. Its bus ports and the clock
+sit on its east edge within the height of the spine, with the scan and test
+ports north of them. On its west edge the descriptor pins face the spine, lanes
+0 and 1 enter north of it and lanes 2 and 3 south of it, so that the shared
+logic takes the middle of the strip and the lanes its ends. The tiles stand in
+two rows with their ports on the spine edge. The north row uses the same tile
+abstract mirrored about the x axis. The spine is top logic, not a plain
+channel, and carries all east-west buses. Over the partitions the top has only
+M7, which runs north and south and also lands the power drops. The east strip
+holds the drain assembler, its output slice next to the ``m_axis_`` pins, and
+the register block above the ``ahb_`` pins.
 
 In the tile only one 84 um macro fits the height. The key and metadata SRAMs
 therefore face each other across the compare and window logic, which keeps the
 path from registered read data to the write enables short. The value SRAM
 stands behind the key SRAM with a pin channel of a few um, and its pins reach
 the logic on M5 and M6 over its neighbour. The SRAMs keep their pins on one
-vertical edge and block M1 to M4 only.
+vertical edge and block M1 to M4 only. Every tile port is on the spine edge.
 
 Cell area
 ---------
 
-We take an average cell of about 0.13 um\ :sup:`2` (estimate). About a fifth of
-the cells are scan flops (``SDFHx1``, 0.36 um\ :sup:`2`) and the rest average
-about 0.07 um\ :sup:`2`, and 0.2 x 0.36 + 0.8 x 0.07 = 0.13. The macros are
+We took an average cell of about 0.13 um\ :sup:`2` (estimate). About a fifth of
+the cells were taken as scan flops (``SDFHx1``, 0.36 um\ :sup:`2`) and the rest
+at about 0.07 um\ :sup:`2`, and 0.2 x 0.36 + 0.8 x 0.07 = 0.13. The macros are
 16.72 x 84.0 um (256 x 128, 1,404 um\ :sup:`2`) and 16.72 x 42.0 um (256 x 64,
 702 um\ :sup:`2`). Utilization counts standard cells and macros over the core
-area.
+area, with the flops at their scan size.
+
+As built, the tile's cells take about 1,790 um\ :sup:`2` at their scan size,
+about 0.17 um\ :sup:`2` a cell, and the ingress's about 6,490 um\ :sup:`2`,
+about 0.23 um\ :sup:`2` a cell, because 44% of its cells are flops
+(measured, floorplan stage).
 
 Tile outline
 ------------
 
-========================================== ==============================
-item                                       area
-========================================== ==============================
-standard cells, 20,000 x 0.13              2,600 um\ :sup:`2`
-macros, 2 x 1,404 + 702                    3,511 um\ :sup:`2`
-total                                      6,111 um\ :sup:`2`
-core at 54% utilization, 6,111 / 0.54      11,317 um\ :sup:`2`
-========================================== ==============================
+========================================== ============================== ==============================
+item                                       estimate                       measured
+========================================== ============================== ==============================
+standard cells                             20,000 x 0.13 = 2,600          about 1,790 um\ :sup:`2`
+                                           um\ :sup:`2`
+macros, 2 x 1,404 + 702                    3,511 um\ :sup:`2`             3,511 um\ :sup:`2`
+total                                      6,111 um\ :sup:`2`             about 5,300 um\ :sup:`2`
+core at 54% utilization                    11,317 um\ :sup:`2`            about 9,800 um\ :sup:`2`
+========================================== ============================== ==============================
 
-The height is set by the 84 um key SRAM with a halo of 1.5 um above and below,
-which gives 87 um. The width is then 11,317 / 87 = 130 um, and a tile is about
-130 x 87 um. Along its width it holds the three macros (3 x 16.7 = 50 um) and
-about 80 um of logic, with the pin channel behind the value SRAM.
+The height is set by the 84 um key SRAM with a little margin, which gives a core
+of 84.8 um and a die of about 87 um. The width is then 11,317 / 87 = 130 um in
+the estimate. As built the core is 115.8 x 84.8 um, which gives a die of about
+118 x 87 um. Along its width it holds the three macros (3 x 16.7 = 50 um) and
+the logic, with the pin channel behind the value SRAM.
 
 Ingress outline
 ---------------
 
-The ingress has 22,000 x 0.13 = 2,860 um\ :sup:`2` of cells at the planned
+The plan gave the ingress 22,000 x 0.13 = 2,860 um\ :sup:`2` of cells at a
 queue depth of 4, which need 2,860 / 0.52 = 5,500 um\ :sup:`2` at 52%. Over the
-full die height of 220 um that is 25 um wide. The outline is fixed at RTL
-freeze, and it is sized for the accepted depths. Each step of depth adds about
-700 queue bits (four queues of about 175 bits), or about 1,400 cells with their
-read multiplexers. At depth 6 the ingress comes to about 24,800 cells, and
-24,800 x 0.13 / 0.52 / 220 = 28 um. We plan 28 um.
+full die height of 220 um that is 25 um wide. Each step of depth adds about 700
+queue bits (four queues of about 175 bits), or about 1,400 cells with their
+read multiplexers. At depth 6 the plan came to about 24,800 cells, and
+24,800 x 0.13 / 0.52 / 220 = 28 um.
+
+As built at depth 6 with the 24-entry rehash buffer, the ingress's 6,490
+um\ :sup:`2` of cells need 6,490 / 0.52 / 218.2 = 57 um. At placement its core
+is 57.5 x 218.2 um (die about 59.6 um wide), at 52 to 55% utilization. The
+strip is twice the planned width, because 44% of its cells are flops against
+the fifth that the plan's average assumed, and because the rehash buffer grew.
 
 Spine
 -----
 
 Each tile's buses are 349 wires. Four tiles make 1,396, and the move bus (166)
-and the drain hand-shake (4) run between the return router and the ingress.
+and the drain hand-shake (3 used by the top) run between the return router and
+the ingress.
 
 ============================== ===============================================================
 bus                            wires
@@ -701,7 +941,7 @@ return, per tile               165 out of the tile, 2 credits back
 result, per tile               8
 move bus                       166 (valid, missed, has_entry, done, tile 2, ctx, key, value,
                                seq, tag)
-drain hand-shake               4
+drain hand-shake               4 at the ingress, of which the top uses 3
 ============================== ===============================================================
 
 No cut through the spine carries all of them, because each tile's buses end at
@@ -715,33 +955,34 @@ East and west the spine routes on M2, M4 and M6, whose pitches of 36, 48 and 64
 nm give about 64 tracks per um. We leave M2 to the spine's cells and count M4
 and M6 (36 tracks per um) at about 80%, which gives about 30 usable tracks per
 um. 1,200 wires then need 40 um, and the power straps and the register rows'
-pin access bring the spine to about 45 um. The height is checked against the
-first global route.
+pin access bring the spine to about 45 um (estimate). At placement the spine is
+46.6 um, the height that the ingress strip leaves between the tile rows.
 
 Die
 ---
 
-The height is two tile rows and the spine, 87 + 45 + 87 = 219 um, rounded to
-220 um. A 3:2 outline then gives 1.5 x 220 = 330 um of width.
+The height is two tile rows and the spine. The estimate was 87 + 45 + 87 = 219
+um, rounded to 220 um. At placement it is 222.75 um (die), and a 3:2 outline
+then gives 334.1 um of width.
 
-================================ =========
-across the die, west to east     width
-================================ =========
-ingress                          28 um
-channel                          8 um
-tile column (u_tile0, u_tile2)   130 um
-channel                          8 um
-tile column (u_tile1, u_tile3)   130 um
-east strip                       26 um
-total                            330 um
-================================ =========
+================================ ============ ==================
+across the die, west to east     estimate     at placement
+================================ ============ ==================
+margins                          none         2 x 1.1 um
+ingress                          28 um        59.6 um
+channel                          8 um         4.5 um
+tile column (u_tile0, u_tile2)   130 um       117.9 um
+channel                          8 um         4.3 um
+tile column (u_tile1, u_tile3)   130 um       117.9 um
+east strip                       26 um        27.6 um
+total                            330 um       334.1 um
+================================ ============ ==================
 
 Channels between partitions are plain and at most 12 um wide. The west channel
 also carries the clock trunk from the corner down to the spine. The top's
-logic is small (10,000 x 0.13 = 1,300 um\ :sup:`2`) against the 12,400
-um\ :sup:`2` of spine and 5,700 um\ :sup:`2` of east strip. The top is sized by
-its wires, not its cells. Over the whole die, 14,560 um\ :sup:`2` of cells
-and 14,045 um\ :sup:`2` of macros fill about 39% of 72,600 um\ :sup:`2`.
+logic was estimated at 10,000 x 0.13 = 1,300 um\ :sup:`2` against the 12,400
+um\ :sup:`2` of spine and 5,700 um\ :sup:`2` of east strip, and it came out at
+about 14,900 cells. The top is sized by its wires, not its cells.
 
 Pins
 ----
@@ -752,7 +993,8 @@ edge                    pins   length                        density
 ingress west            682    220 um                        3.1 per um
 ingress east, at spine  898    45 um                         20 per um on M4 and M6
                                                              (36 tracks per um)
-tile, spine edge        365    130 um                        2.8 per um on M3 and M5
+tile, spine edge        365    130 um (estimate),            2.8 per um on M3 and M5
+                               116 um (measured)             (3.1 as built)
 die east (``m_axis_``)  322    220 um                        1.5 per um
 die south (``ahb_``)    86     26 um                         3.3 per um
 ======================= ====== ============================= =================================
@@ -765,11 +1007,11 @@ Clocking
 ========
 
 Both clocks enter at the northwest corner. The top's trunk runs down the west
-channel into the spine and east along it to the east strip, and each partition's
-clock pin sits on its spine edge. The farthest tile clock pin is about 320 um of
-trunk from the corner and the east strip about 390 um. Partitions build their
-trees, and the top balances its branches against the latency in each
-partition's timing view.
+channel into the spine and east along it to the east strip. Each tile's clock
+pin sits on its spine edge and the ingress's at the middle of its east edge.
+The farthest tile clock pin is about 320 um of trunk from the corner and the
+east strip about 390 um. Partitions build their trees, and the top balances its
+branches against the latency in each partition's timing view.
 
 ==================================== ================================
 target                               value
@@ -783,9 +1025,14 @@ top trunk layer                      M7 (west channel, spine, east
 ==================================== ================================
 
 Because a partition may use 80 ps of the 100 ps by itself, the top must match
-the partitions' tree latencies to within 20 ps. As a first estimate we plan
+the partitions' tree latencies to within 20 ps. As a first estimate we planned
 about 250 ps of insertion inside a partition and 345 ps in the top trunk. The
 parser and the host writer balance against the same targets on the same spine.
+
+The tile's tree (run 07) has a latency of 167 to 179 ps, well under the 250 ps
+planned. Its register clock arrivals spread by 41 ps at the slow corner and
+27 ps at the fast one, within the 80 ps limit. The tree uses a double-width,
+double-spacing rule on M5 and M6 for its upper half.
 
 No partition clock tree uses M7, because M7 over a partition is the top's only
 signal layer and lands its power drops.
@@ -797,15 +1044,16 @@ Power
 Partitions route signals on M2 to M6 and keep their grid to M6: M1 rails, M2
 follow-pins, and M5 and M6 straps that also reach the SRAMs' M4 pins. The top
 routes signals up to M7, and its M8 and M9 mesh drops onto the partitions' M6
-straps.
+straps through M7 straps every 10.8 um.
 
 Static IR drop is at most 3% on each rail. Since the drops of the two levels
 add, the limit is shared as 1% inside each partition and 2% in the top. The
 SRAMs are taken as 3 mW for a 256 x 128 macro and 2 mW for a 256 x 64 macro,
 which is 8 mW a tile and 32 mW for the block (estimates). The standard cells'
-power comes from the activity of the throughput run.
+power comes from the activity of the throughput run (``test=workload``).
 
-SLVT cells are at most 32% of all cells, and LVT is not restricted.
+SLVT cells are at most 32% of all cells, and LVT is not restricted. The built
+design uses LVT cells only.
 
 
 Scan and clock gating
@@ -813,25 +1061,37 @@ Scan and clock gating
 
 All registers are scan flops, except the reset synchronizer's stages, which
 ``test_mode`` bypasses. Chains stay within one partition instance and one clock
-domain and hold at most 1,000 flops each. They are stitched by location after
-the first global placement. In the RTL all ``scan_out`` bits are tied to 0.
+domain and hold at most 1,000 flops each. They are stitched by
+location after the first global placement. In the RTL all ``scan_out`` bits are
+tied to 0.
 
-================ ================= ======================= =====================
-level            chains            top ``scan_in`` bits    flops at most
-================ ================= ======================= =====================
-``u_tile0``      6                 ``[5:0]``               6,000
-``u_tile1``      6                 ``[11:6]``              6,000
-``u_tile2``      6                 ``[17:12]``             6,000
-``u_tile3``      6                 ``[23:18]``             6,000
-``u_ingress``    8                 ``[31:24]``             8,000
-top, ``clk``     4                 ``[35:32]``             4,000
-top, ``fclk``    1                 ``[36]``                1,000
-================ ================= ======================= =====================
+The first plan had 8 chains in the ingress and 4 ``clk`` chains in the top,
+which hold at most 8,000 and 4,000 flops. The built ingress and top have more
+flops than that (run 06), so the ingress has 14 chains and the top 10 on
+``clk``.
 
-``scan_out`` uses the same bit numbers. Each enabled register bank goes through
-``mfm_clock_gate``, with ``scan_en`` on its test enable. The SRAM wrappers hold
-the macros' chip enable low in ``test_mode`` so that scan shift cannot write
-them.
+================ ============ ======================= ================================
+level            chains       top ``scan_in`` bits    flops a chain, measured
+================ ============ ======================= ================================
+``u_tile0``      6            ``[5:0]``               459 or 460
+``u_tile1``      6            ``[11:6]``              459 or 460
+``u_tile2``      6            ``[17:12]``             459 or 460
+``u_tile3``      6            ``[23:18]``             459 or 460
+``u_ingress``    14           ``[37:24]``             818 or 819 with the 16-entry
+                                                      rehash buffer
+top, ``clk``     10           ``[47:38]``             785 or 786
+top, ``fclk``    1            ``[48]``                169
+================ ============ ======================= ================================
+
+Tile *k* uses bits ``[6k +: 6]``, the ingress ``[24 +: 14]``, the top's ``clk``
+chains ``[38 +: 10]`` and its ``fclk`` chain bit 48, 49 bits in all.
+``scan_out`` uses the same bit numbers. The ingress chains were measured before
+the rehash buffer grew to 24 entries. Its 12,770 flops over 14 chains come to
+about 912 a chain, still under the limit.
+
+Each enabled register bank goes through ``mfm_clock_gate``, with ``scan_en`` on
+its test enable. The SRAM wrappers hold the macros' chip enable low in
+``test_mode`` so that scan shift cannot write them.
 
 
 Port budgets
@@ -856,49 +1116,102 @@ port             external delay    top wires         ingress (in or   ingress ex
 The inside share is 1,250 ps less the external delay and 40 ps of uncertainty.
 ``m_axis_*`` is driven from the top's output slice and has 610 ps from its
 flops to the pins. The AHB ports have 2,500 - 1,100 - 75 = 1,325 ps in the
-register block.
+register block. The scan ports are quiet in ``func`` and keep 40% of the period
+outside (500 ps on ``clk``, 1,000 ps on ``fclk``), and in ``shift`` every port
+has 40% of the 10 ns period (4 ns) outside.
 
 Partition boundaries
 --------------------
 
 Each partition output comes straight from a flop and each input goes into a
-flop with at most a gate or two in front. A boundary path therefore runs from a
-flop in one level to a flop in the other, through one partition's port. It has
-1,250 - 40 (uncertainty) - 100 (skew between the levels) = 1,110 ps.
+flop with at most a gate or two in front. The ingress registers its results,
+credits and ``drn_done`` on arrival, and a tile's request bus goes straight into
+its FIFO entries. A boundary path therefore runs from a flop in one level to a
+flop in the other, through one partition's port.
 
-We give each partition 400 ps of it. That covers about 85 ps of clock-to-output
-of a loaded scan flop at SS, a port buffer and up to about 30 um of wire, or on
-an input one or two gates and the setup time, with margin. The top keeps 710 ps
-for the spine wire to its register and that register's setup, which carries a
-repeated wire across half the spine.
+The plan gave each partition 400 ps of the path and the top 710 ps. As
+constrained, every spine port of both partitions is given 500 ps outside in
+both directions, 40% of the period. An input leaves a spine register in the top
+(clock to output about 60 ps) and crosses up to half the spine on buffered wire
+(about 250 ps), so it is taken to arrive 500 ps after the mean clock edge. An
+output is needed 500 ps before the edge at the spine register, for the same
+wire and that register's setup. The partition then has 1,250 - 500 - 40 = 710
+ps inside.
 
 ==================================================== =========== ===================
 ports                                                inside the  external delay in
                                                      partition   its constraints
 ==================================================== =========== ===================
-tile ``req_*``, ``ret_*``, ``res_*`` and credits     400 ps      810 ps
-ingress ``reqN_*``, ``resN_*``, ``mv_*``, ``drn_*``  400 ps      810 ps
+tile ``req_*``, ``ret_*``, ``res_*`` and credits     710 ps      500 ps
+ingress ``reqN_*``, ``resN_*``, ``mv_*``, ``drn_*``  710 ps      500 ps
+``rst_n`` of both partitions                         710 ps      500 ps
 ==================================================== =========== ===================
 
-The external delay is 1,250 - 40 - 400 = 810 ps. The skew between the levels is
-taken from the top's share, and the partition's constraints do not carry it.
-These budgets are first estimates and are checked by flat timing with extracted
-parasitics across both levels.
+The skew between the levels is not in the partitions' constraints. It is
+covered when the top is timed with the partitions' timing views, and by flat
+timing of all levels with extracted parasitics.
+
+Timing at placement
+-------------------
+
+All figures are at SS with 5% derates (10% on the SRAMs), the specification's
+uncertainty, scan flops and clock gates in.
+
+======================================== ===================== =====================
+level and stage                          worst setup slack     source
+======================================== ===================== =====================
+tile, detailed placement                 +166 ps               run 04
+tile, after its clock tree               +148 ps, hold +6 ps   run 07
+ingress, detailed placement              about +78 ps          placed flow
+top, detailed placement                  about +292 ps         placed flow
+======================================== ===================== =====================
 
 
 Verification
 ============
 
 This specification and a transaction-level reference model of the whole block
-come before the RTL. The model also counts SRAM port accesses. Before the
-tile's RTL, two small Murphi models check the tile's probe pipeline with its
+came before the RTL. The model also counts SRAM port accesses, and its port
+report gives the figures of `SRAM port budget and throughput`_. Before the
+tile's RTL, two small Murphi models checked the tile's probe pipeline with its
 window and recirculation, and the message protocol of insert, move and drain
-between the ingress and the tiles, for ownership, data, order and deadlock.
-``make model`` runs them.
+between the ingress and the tiles, for ownership, data, order and deadlock
+(``make model``, described in *Protocol models*).
 
 The self-checking top-level testbench is written from this specification and
 the interface by someone other than the RTL's author and is checked against the
-model. Its runs include the three throughput workloads, last-wins with sequence
-numbers out of arrival order, collisions on one bucket, growth at each size, the
-384-entry overflow, back-pressure on the stream, AHB access, each reset alone in
-mid-traffic with an access in the first cycle after it ends, and the empty map.
+model. Sign-off's bench check runs its twelve runs on the top, and all of them
+pass.
+
+====================== ==================================================================
+run                    covers
+====================== ==================================================================
+``test=workload``      throughput workload, FIGURE ``entries_per_kcycle``, activity for
+                       power
+``test=distinct``      back-to-back maps of 384 distinct keys, FIGURE
+                       ``distinct_entries_per_kcycle``
+``test=last_wins``     sequence numbers out of arrival order, equal numbers, collisions
+                       on one bucket, the window, one key under twenty tags, empty,
+                       single-entry and split-descriptor maps, both contexts at once
+``test=growth``        growth at each size with one bank skewed, a bank full at 64
+                       buckets, uniform growth with resends
+``test=backpressure``  growth under full lanes while the stream is held, then toggled
+``test=limit``         400, 385 and 384 distinct keys, and 380 keys resent across the
+                       last doubling
+``test=near_limit``    two long messages over 383 keys, FIGURE
+                       ``near_limit_entries_per_kcycle``
+``test=skew``          back-to-back maps on one context that end as they double, with
+                       skewed lanes, and the order of maps and descriptors of both
+                       contexts around a drain
+``test=core_reset``    core reset alone in mid-traffic, registers through it
+``test=fabric_reset``  fabric reset alone, with an access in the first cycle after it
+``test=registers``     every register, byte and halfword writes, unmapped offsets,
+                       transfers that are not taken, ``STREAM_HOLD`` on held maps
+``test=random``        random mix of both contexts, stream back-pressure and holds
+====================== ==================================================================
+
+The latency test measures the edges from a lane port to the first SRAM access.
+The layout flow checks each level's constraints, the equivalence of the placed
+netlist with the RTL, and the floorplan and scan chains. The scan shift test
+shifts through every chain of a stitched netlist, and a four-state run checks
+that every control output is known after reset.
