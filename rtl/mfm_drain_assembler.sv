@@ -197,9 +197,18 @@ module mfm_drain_assembler
   assign beat_data = {slot1_pair & {PAIR_W{show_slot1}}, slot0_pair & {PAIR_W{show_slot0}}};
   assign beat_user = {slot1_tag & {TAG_W{show_slot1}}, slot0_tag & {TAG_W{show_slot0}}, overflow};
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // one map at a time, and nothing drains outside a map
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       assert (!(map_start && busy));
       assert (!(all_done && pick_valid));
     end

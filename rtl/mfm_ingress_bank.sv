@@ -142,8 +142,17 @@ module mfm_ingress_bank
     req <= entry[read_pointer];
   end
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // credit loop bounds
-  credit_bounds : assert property (@(posedge clk) disable iff (reset)
+  credit_bounds : assert property (@(posedge clk) disable iff (reset || !reset_seen[1])
     (credits <= 3'(TILE_FIFO_DEPTH)) && !(credit && !pop && credits == 3'(TILE_FIFO_DEPTH)));
 
 endmodule

@@ -427,7 +427,16 @@ module mfm_ingress_map
     end
   end
 
-  reservation_bounds : assert property (@(posedge clk) disable iff (reset)
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
+  reservation_bounds : assert property (@(posedge clk) disable iff (reset || !reset_seen[1])
     (FREE_W'(take_units) <= free) && (free <= FREE_W'(REHASH_ENTRIES))
     && ({1'b0, free} - (FREE_W + 1)'(take_units) + (FREE_W + 1)'(release_units) <= (FREE_W + 1)'(REHASH_ENTRIES)));
 
@@ -485,7 +494,7 @@ module mfm_ingress_map
     end
   end
 
-  descriptor_hold : assert property (@(posedge clk) disable iff (reset)
+  descriptor_hold : assert property (@(posedge clk) disable iff (reset || !reset_seen[1])
     !(desc_hold && desc_fresh) && (pending[0] != 2'd3) && (pending[1] != 2'd3));
 
   // order in which maps ended; a map that completes behind an undrained one

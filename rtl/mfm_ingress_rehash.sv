@@ -260,8 +260,17 @@ module mfm_ingress_rehash
 
   assign word_hash = hash[7:0];
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // storage never overflows: every stored beat had space reserved
-  buffer_space : assert property (@(posedge clk) disable iff (reset)
+  buffer_space : assert property (@(posedge clk) disable iff (reset || !reset_seen[1])
     store |-> (|free_slot));
 
 endmodule

@@ -63,9 +63,18 @@ module mfm_return_fifo #(
 
   assign head = entry[read_ptr];
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // the sender holds a credit for every push
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       assert (!(push && !pop && int'(count) == DEPTH));
       assert (!(pop && count == '0));
     end

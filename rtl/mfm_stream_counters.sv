@@ -62,8 +62,17 @@ module mfm_stream_counters #(
     .gray      (pairs_gray)
   );
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen[1]) begin
       assert (backlog < 4'd14);
     end
   end

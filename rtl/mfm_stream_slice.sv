@@ -115,9 +115,18 @@ module mfm_stream_slice (
   assign m_axis_tlast = main_beat[258];
   assign m_axis_tuser = main_beat[289:259];
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // the assembler offers a beat only when there is room for it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[1]) begin
       assert (!(beat_valid && skid_valid));
     end
   end

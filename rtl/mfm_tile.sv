@@ -704,6 +704,15 @@ module mfm_tile
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // No row is read while a write to it is pending: a read of a row is never
   // followed by a write of that row in the next cycle.
   logic             read_q;
@@ -714,8 +723,8 @@ module mfm_tile
     read_row_q <= sram_address;
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n_q) read_q && sram_enable && sram_write |-> sram_address != read_row_q);
-  assert property (@(posedge clk) disable iff (!reset_n_q) r_valid && r_forward |-> d_probe && d_row == r_row);
-  assert property (@(posedge clk) disable iff (!reset_n_q) r_valid && r_read |-> !(d_write && d_row == r_row));
+  assert property (@(posedge clk) disable iff (!reset_n_q || !reset_seen[1]) read_q && sram_enable && sram_write |-> sram_address != read_row_q);
+  assert property (@(posedge clk) disable iff (!reset_n_q || !reset_seen[1]) r_valid && r_forward |-> d_probe && d_row == r_row);
+  assert property (@(posedge clk) disable iff (!reset_n_q || !reset_seen[1]) r_valid && r_read |-> !(d_write && d_row == r_row));
 
 endmodule

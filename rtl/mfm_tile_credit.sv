@@ -29,8 +29,17 @@ module mfm_tile_credit #(
 
   assign total = {1'b0, available} + 4'(returned_q) + 4'(release_one) - {2'b00, reserve};
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // never below zero, never more than were issued
-  assert property (@(posedge clk) disable iff (!reset_n) {1'b0, reserve} <= available);
-  assert property (@(posedge clk) disable iff (!reset_n) total <= 4'(INITIAL));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen[1]) {1'b0, reserve} <= available);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen[1]) total <= 4'(INITIAL));
 
 endmodule

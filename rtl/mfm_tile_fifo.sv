@@ -80,8 +80,17 @@ module mfm_tile_fifo
   assign head_valid = count != '0;
   assign next_valid = count > LEVEL_W'(1);
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // credit discipline of the sender
-  assert property (@(posedge clk) disable iff (!reset_n) push |-> count < LEVEL_W'(DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (!reset_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen[1]) push |-> count < LEVEL_W'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen[1]) pop |-> head_valid);
 
 endmodule

@@ -81,9 +81,18 @@ module mfm_tile_occupancy
     end
   end
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // an update lands only in a group whose clock runs
   for (genvar group = 0; group < 4; group++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen[1])
       (set_enable && set_row[7:6] == 2'(group) || fast_enable && fast_row[7:6] == 2'(group)
        || clear_enable && clear_row[7:6] == 2'(group) || region_clear && region_select == 2'(group))
       |-> group_enable[group]);

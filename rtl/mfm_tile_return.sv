@@ -53,9 +53,18 @@ module mfm_tile_return
     pending <= second;
   end
 
+  // checks start at the second reset sample, as gate-level runs begin in a random state
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // the scheduler keeps the cycle after a two-beat row free of first beats
-  assert property (@(posedge clk) disable iff (!reset_n) !(pending_valid && first_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) !(pending_valid && second_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) first_valid |-> first_enable);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen[1]) !(pending_valid && first_valid));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen[1]) !(pending_valid && second_valid));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen[1]) first_valid |-> first_enable);
 
 endmodule
