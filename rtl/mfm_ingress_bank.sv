@@ -39,7 +39,7 @@ module mfm_ingress_bank
   logic [PTR_W-1:0]             write_pointer;
   logic [PTR_W-1:0]             read_pointer;
   logic [FILL_W-1:0]           count;
-  logic [DEPTH-1:0][REQ_W-1:0]  entry;
+  logic [2**PTR_W-1:0][REQ_W-1:0] entry;
   logic                         out_clk;
   logic [1:0]                   round_robin;
   logic [2:0]                   credits;
@@ -128,6 +128,12 @@ module mfm_ingress_bank
     end
 
     assign entry[slot] = entry_data;
+  end
+
+  // rows that the pointer can name but never reaches read as zero, so that
+  // no read of the queue is left undefined
+  for (genvar slot = DEPTH; slot < 2**PTR_W; slot++) begin : g_spare
+    assign entry[slot] = '0;
   end
 
   // request output register
