@@ -3,7 +3,7 @@
 const
   TILE_COUNT: 2;
   KEY_COUNT: 3;
-  ENTRY_COUNT: 7;
+  ENTRY_COUNT: 8;
   MAP_COUNT: 3;
   BUCKETS: 2;
   SLOTS: 2;
@@ -11,7 +11,7 @@ const
   RET_CREDITS: 2;
   ROUTER_DEPTH: 2;
   BUFFER_SIZE: 2;
-  GROW_AT: 2;
+  GROW_AT: 1;
   MAP_LIMIT: 2;
   MAX_SEQ: 3;
   ROW_COUNT: 4;
@@ -43,7 +43,7 @@ type
   outcome_t: enum {OUT_ADDED, OUT_REPLACED, OUT_KEPT, OUT_DROPPED, OUT_MISSED};
   kind_t: enum {KIND_DRAIN, KIND_MOVE, KIND_MISSED};
   phase_t: enum {PHASE_IDLE, PHASE_FILLING, PHASE_ENDED, PHASE_DRAINING};
-  rehash_t: enum {REHASH_IDLE, REHASH_WAIT, REHASH_READ};
+  state_t: enum {STATE_FILL, STATE_GROW_WAIT, STATE_MOVE, STATE_SETTLE};
   status_t: enum {AT_LANE, LIVE, GONE, STREAMED};
 
   request_t: record
@@ -86,22 +86,21 @@ type
 
   context_state_t: record
     phase: phase_t;
+    state: state_t;
     map: map_t;
     region: region_t;
-    estimate: array[region_t] of count_t;
+    count: count_t;
     in_flight: array[region_t] of count_t;
+    missed_out: count_t;
     move_inserts: count_t;
-    rehash: rehash_t;
-    next_row: row_index_t;
-    rows_out: row_index_t;
-    probes_out: buffer_count_t;
+    sealed: boolean;
     overflow: boolean;
-    exact_full: boolean;
   end;
 
   buffer_slot_t: record
     valid: boolean;
     missed: boolean;
+    final: boolean;
     ctx: ctx_t;
     entry: entry_t;
   end;
@@ -115,8 +114,14 @@ var
   credits: array[tile_t] of fifo_count_t;
   buffer: array[buffer_index_t] of buffer_slot_t;
   reserved: buffer_count_t;
+
+  engine_active: boolean;
+  engine_ctx: ctx_t;
+  next_row: row_index_t;
+  rows_out: row_index_t;
   tile_rows_out: array[tile_t] of row_index_t;
   row_entries: array[tile_t] of pair_count_t;
+
   drain_pending: array[tile_t] of boolean;
   end_queue: array[0..1] of ctx_t;
   end_count: 0..2;
@@ -141,23 +146,25 @@ var
 
 -- workload
 -- Maps 0 and 2 follow each other on context 0, map 1 is on context 1. Entries
--- of one map race between lanes, so every arrival order is explored.
+-- of one map race between lanes, so every arrival order is explored. Map 0
+-- has three keys against a limit of two, with two entries each of keys 0
+-- and 1.
 
 function MapOf(e: entry_t): map_t;
 begin
-  if e <= 3 then return 0; elsif e <= 5 then return 1; else return 2; endif;
+  if e <= 4 then return 0; elsif e <= 6 then return 1; else return 2; endif;
 end;
 
 function KeyOf(e: entry_t): key_t;
 begin
-  if e = 0 | e = 2 | e = 4 then return 0;
+  if e = 0 | e = 2 | e = 5 then return 0;
   elsif e = 3 then return 2;
   else return 1; endif;
 end;
 
 function SeqOf(e: entry_t): seq_t;
 begin
-  if e = 1 | e = 4 then return 2;
+  if e = 1 | e = 5 then return 2;
   elsif e = 2 then return 3;
   else return 1; endif;
 end;
@@ -173,8 +180,8 @@ begin
 end;
 
 -- hash
--- Keys 0 and 1 share tile 0 and its bucket 0 in region 0 and part in
--- region 1. Key 2 is on tile 1.
+-- Keys 0 and 1 share tile 0 and its bucket 0 in both regions. Key 2 is on
+-- tile 1, in bucket 1 of region 0 and bucket 0 of region 1.
 
 function TileOf(k: key_t): tile_t;
 begin
@@ -183,9 +190,7 @@ end;
 
 function HomeOf(k: key_t; r: region_t): bucket_t;
 begin
-  if k = 1 & r = 1 then return 1;
-  elsif k = 2 & r = 0 then return 1;
-  else return 0; endif;
+  if k = 2 & r = 0 then return 1; else return 0; endif;
 end;
 
 function RowTile(row: row_index_t): tile_t;
@@ -288,37 +293,69 @@ begin
   return BUFFER_SIZE - BufferUsed() - reserved;
 end;
 
-function BufferHolds(c: ctx_t): boolean;
+function MissedWaiting(c: ctx_t): boolean;
 begin
-  return exists i: buffer_index_t do buffer[i].valid & buffer[i].ctx = c endexists;
+  return exists i: buffer_index_t do buffer[i].valid & buffer[i].missed & buffer[i].ctx = c endexists;
 end;
 
-function Estimate(c: ctx_t): count_t;
+function MovedWaiting(c: ctx_t): boolean;
 begin
-  return contexts[c].estimate[0] + contexts[c].estimate[1];
+  return exists i: buffer_index_t do buffer[i].valid & !buffer[i].missed & buffer[i].ctx = c endexists;
+end;
+
+-- The counts are exact at issue here, so the room flag and the limit flag of
+-- the design, which differ by the margin for their latency, are one test.
+function Room(c: ctx_t): boolean;
+begin
+  return contexts[c].count < MAP_LIMIT;
 end;
 
 function Quiet(c: ctx_t): boolean;
 begin
   return contexts[c].in_flight[0] = 0 & contexts[c].in_flight[1] = 0 &
-         contexts[c].probes_out = 0 & contexts[c].rehash = REHASH_IDLE;
+         contexts[c].missed_out = 0;
 end;
 
--- A missed entry can leave the buffer as a normal insert while the estimate
--- is below the limit, or as a final replace-only probe once the count is
--- exact and at the limit. Otherwise it waits in the buffer.
+function Open(c: ctx_t): boolean;
+begin
+  return contexts[c].phase = PHASE_FILLING | contexts[c].phase = PHASE_ENDED;
+end;
+
+function GrowHit(c: ctx_t): boolean;
+begin
+  return contexts[c].region = 0 & contexts[c].count >= GROW_AT;
+end;
+
+function AllowNormal(c: ctx_t): boolean;
+begin
+  return contexts[c].state != STATE_SETTLE & Room(c) & !GrowHit(c);
+end;
+
+function AllowReplaceOnly(c: ctx_t): boolean;
+begin
+  return contexts[c].state = STATE_FILL & contexts[c].region = 1 & !Room(c);
+end;
+
+-- A replace-only probe leaves room for the move-read the rehash engine is
+-- waiting to issue, so that another context's probes cannot hold it off.
+function ReplacePermit(): boolean;
+begin
+  if engine_active & next_row < ROW_COUNT then
+    return BufferFree() >= 1 + SLOTS;
+  else
+    return BufferFree() >= 1;
+  endif;
+end;
+
+function MissedGo(c: ctx_t): boolean;
+begin
+  return Open(c) & contexts[c].state = STATE_FILL & (Room(c) | contexts[c].sealed);
+end;
+
 function BufferReady(i: buffer_index_t): boolean;
-var c: ctx_t;
 begin
   if !buffer[i].valid then return false; endif;
-  c := buffer[i].ctx;
-  if !buffer[i].missed then return true; endif;
-  return Estimate(c) < MAP_LIMIT | contexts[c].exact_full;
-end;
-
-function BufferReadyFor(t: tile_t): boolean;
-begin
-  return exists i: buffer_index_t do BufferReady(i) & TileOf(KeyOf(buffer[i].entry)) = t endexists;
+  return !buffer[i].missed | MissedGo(buffer[i].ctx);
 end;
 
 procedure PushRequest(t: tile_t; request: request_t);
@@ -330,6 +367,9 @@ begin
   tiles[t].fifo_count := tiles[t].fifo_count + 1;
 end;
 
+-- Normal inserts count as added until their result says otherwise. A moved
+-- entry stays in the count from its first insert, and replace-only probes
+-- are not counted.
 procedure IssueInsert(c: ctx_t; e: entry_t; op: op_t; replace_only: boolean);
 var request: request_t;
     r: region_t;
@@ -343,41 +383,39 @@ begin
   request.entry := e;
   PushRequest(TileOf(KeyOf(e)), request);
 
-  -- Every insert counts as added until its result says otherwise,
-  -- replace-only probes included, so that every non-ADDED result can
-  -- decrement the estimate without knowing which kind of insert it was.
-  assert contexts[c].estimate[r] < COUNT_MAX "estimate overflow";
-  contexts[c].estimate[r] := contexts[c].estimate[r] + 1;
   contexts[c].in_flight[r] := contexts[c].in_flight[r] + 1;
   if op = OP_MOVE_INSERT then
     contexts[c].move_inserts := contexts[c].move_inserts + 1;
-  endif;
-  if replace_only then
-    assert reserved < BUFFER_SIZE "replace-only probe without buffer space";
-    reserved := reserved + 1;
-    contexts[c].probes_out := contexts[c].probes_out + 1;
-  endif;
-
-  -- growth
-  if r = 0 & contexts[c].estimate[0] >= GROW_AT & contexts[c].rehash = REHASH_IDLE then
-    contexts[c].region := 1;
-    contexts[c].rehash := REHASH_WAIT;
-    contexts[c].next_row := 0;
+  elsif !replace_only then
+    assert contexts[c].count < COUNT_MAX "count overflow";
+    contexts[c].count := contexts[c].count + 1;
   endif;
 end;
 
-procedure TakeResult(c: ctx_t; r: region_t; move: boolean; outcome: outcome_t);
+procedure TakeResult(request: request_t; outcome: outcome_t);
+var c: ctx_t;
+    r: region_t;
 begin
-  assert contexts[c].phase = PHASE_FILLING | contexts[c].phase = PHASE_ENDED "result for a context with nothing in flight";
+  c := request.ctx;
+  r := request.region;
+  assert Open(c) "result for a context with nothing in flight";
   assert contexts[c].in_flight[r] > 0 "result without an insert in flight";
   contexts[c].in_flight[r] := contexts[c].in_flight[r] - 1;
-  if move then
+  if request.op = OP_MOVE_INSERT then
     assert contexts[c].move_inserts > 0 "move result without a move-insert";
     contexts[c].move_inserts := contexts[c].move_inserts - 1;
   endif;
-  if outcome != OUT_ADDED then
-    assert contexts[c].estimate[r] > 0 "estimate underflow";
-    contexts[c].estimate[r] := contexts[c].estimate[r] - 1;
+  if request.replace_only then
+    assert outcome != OUT_ADDED & outcome != OUT_DROPPED "replace-only probe added or dropped";
+    if outcome = OUT_MISSED then
+      contexts[c].missed_out := contexts[c].missed_out + 1;
+    else
+      assert reserved > 0 "replace-only result without a reservation";
+      reserved := reserved - 1;
+    endif;
+  elsif outcome != OUT_ADDED then
+    assert contexts[c].count > 0 "count underflow";
+    contexts[c].count := contexts[c].count - 1;
   endif;
   if outcome = OUT_DROPPED then
     contexts[c].overflow := true;
@@ -387,13 +425,14 @@ end;
 procedure BufferPut(c: ctx_t; e: entry_t; missed: boolean);
 var placed: boolean;
 begin
-  assert reserved > 0 "move beat without reserved buffer space";
+  assert reserved > 0 "beat stored without reserved buffer space";
   reserved := reserved - 1;
   placed := false;
   for i: buffer_index_t do
     if !placed & !buffer[i].valid then
       buffer[i].valid := true;
       buffer[i].missed := missed;
+      buffer[i].final := missed & contexts[c].sealed;
       buffer[i].ctx := c;
       buffer[i].entry := e;
       placed := true;
@@ -406,6 +445,7 @@ procedure BufferClear(i: buffer_index_t);
 begin
   buffer[i].valid := false;
   undefine buffer[i].missed;
+  undefine buffer[i].final;
   undefine buffer[i].ctx;
   undefine buffer[i].entry;
 end;
@@ -415,22 +455,14 @@ procedure TakeMoveBeat(t: tile_t; beat: beat_t);
 var c: ctx_t;
 begin
   c := beat.ctx;
-  assert contexts[c].phase = PHASE_FILLING | contexts[c].phase = PHASE_ENDED "move beat for an idle or draining context";
+  assert Open(c) "move beat for an idle or draining context";
   if beat.kind = KIND_MISSED then
-    assert contexts[c].probes_out > 0 "missed beat without a replace-only probe";
-    contexts[c].probes_out := contexts[c].probes_out - 1;
-    if !beat.has_entry then
-      reserved := reserved - 1;
-    elsif contexts[c].exact_full then
-      -- final probe at an exact count: the key is new, so it is dropped
-      reserved := reserved - 1;
-      status[beat.entry] := GONE;
-      contexts[c].overflow := true;
-    else
-      BufferPut(c, beat.entry, true);
-    endif;
+    assert beat.has_entry "missed beat without its entry";
+    assert contexts[c].missed_out > 0 "missed beat without a MISSED result";
+    contexts[c].missed_out := contexts[c].missed_out - 1;
+    BufferPut(c, beat.entry, true);
   else
-    assert contexts[c].rehash = REHASH_READ "move beat outside a rehash";
+    assert engine_active & engine_ctx = c & contexts[c].state = STATE_MOVE "move beat outside a rehash";
     assert tile_rows_out[t] > 0 "move beat without a move-read";
     if beat.has_entry then
       assert row_entries[t] < SLOTS "more move beats than slots";
@@ -441,8 +473,8 @@ begin
       reserved := reserved - (SLOTS - row_entries[t]);
       row_entries[t] := 0;
       tile_rows_out[t] := tile_rows_out[t] - 1;
-      assert contexts[c].rows_out > 0 "done beat without a move-read";
-      contexts[c].rows_out := contexts[c].rows_out - 1;
+      assert rows_out > 0 "done beat without a move-read";
+      rows_out := rows_out - 1;
     endif;
   endif;
 end;
@@ -451,13 +483,11 @@ procedure Release(c: ctx_t);
 var m: map_t;
 begin
   m := contexts[c].map;
+  assert contexts[c].in_flight[0] = 0 & contexts[c].in_flight[1] = 0 "context released with inserts in flight";
   contexts[c].region := 0;
-  for r: region_t do
-    assert contexts[c].in_flight[r] = 0 "context released with inserts in flight";
-    contexts[c].estimate[r] := 0;
-  endfor;
+  contexts[c].count := 0;
+  contexts[c].sealed := false;
   contexts[c].overflow := false;
-  contexts[c].exact_full := false;
   if m = 0 then
     contexts[c].map := 2;
     contexts[c].phase := PHASE_FILLING;
@@ -542,6 +572,11 @@ begin
   return exists s: slot_t do tiles[t].rows[c][r][b][s].valid endexists;
 end;
 
+function RegionEmpty(c: ctx_t; r: region_t): boolean;
+begin
+  return forall t: tile_t do forall b: bucket_t do !RowOccupied(t, c, r, b) endforall endforall;
+end;
+
 -- Linear probe from the home bucket, one bucket at a time, wrapping in the region
 procedure Probe(t: tile_t; request: request_t);
 var b: bucket_t;
@@ -610,12 +645,11 @@ begin
     endif;
   endwhile;
 
-  TakeResult(c, r, request.op = OP_MOVE_INSERT, outcome);
-
-  -- Every replace-only probe returns one missed beat, empty when it found
-  -- its key, so the ingress can free the buffer entry it reserved.
-  if request.replace_only then
-    SendMove(t, KIND_MISSED, outcome = OUT_MISSED, false, c, e);
+  -- The result carries the request's replace-only bit. Only a miss sends
+  -- the entry back, on the move credit the probe was granted with.
+  TakeResult(request, outcome);
+  if outcome = OUT_MISSED then
+    SendMove(t, KIND_MISSED, true, false, c, e);
   endif;
 end;
 
@@ -694,23 +728,25 @@ begin
 
   for c: ctx_t do
     contexts[c].phase := PHASE_FILLING;
+    contexts[c].state := STATE_FILL;
     contexts[c].map := c;
     contexts[c].region := 0;
+    contexts[c].count := 0;
     for r: region_t do
-      contexts[c].estimate[r] := 0;
       contexts[c].in_flight[r] := 0;
     endfor;
+    contexts[c].missed_out := 0;
     contexts[c].move_inserts := 0;
-    contexts[c].rehash := REHASH_IDLE;
-    contexts[c].next_row := 0;
-    contexts[c].rows_out := 0;
-    contexts[c].probes_out := 0;
+    contexts[c].sealed := false;
     contexts[c].overflow := false;
-    contexts[c].exact_full := false;
   endfor;
 
   for i: buffer_index_t do BufferClear(i); endfor;
   reserved := 0;
+  engine_active := false;
+  undefine engine_ctx;
+  next_row := 0;
+  rows_out := 0;
   undefine end_queue;
   end_count := 0;
 
@@ -733,6 +769,10 @@ begin
 end;
 
 -- ingress: lane entries
+-- A lane entry goes as a normal insert while the map has room, and as a
+-- replace-only probe against one reserved buffer entry once the map is at
+-- its limit in its last region. During a rehash or while the count settles
+-- after one, an entry that would go replace-only waits at its lane.
 
 ruleset e: entry_t do
   rule "lane entry issued"
@@ -740,104 +780,132 @@ ruleset e: entry_t do
     contexts[CtxOf(MapOf(e))].map = MapOf(e) &
     contexts[CtxOf(MapOf(e))].phase = PHASE_FILLING &
     credits[TileOf(KeyOf(e))] > 0 &
-    !BufferReadyFor(TileOf(KeyOf(e)))
+    (AllowNormal(CtxOf(MapOf(e))) | (AllowReplaceOnly(CtxOf(MapOf(e))) & ReplacePermit()))
   ==>
   var c: ctx_t;
       m: map_t;
-      replace_only: boolean;
-      stall: boolean;
   begin
     c := CtxOf(MapOf(e));
     m := MapOf(e);
-    replace_only := false;
-    stall := false;
-    if contexts[c].region = 1 & Estimate(c) >= MAP_LIMIT then
-      -- A replace-only probe during a rehash could miss a key that is
-      -- still in the old region, and its buffer entry could hold off the
-      -- move-reads, so the lane waits for the rehash to end.
-      if contexts[c].rehash != REHASH_IDLE | BufferFree() = 0 then
-        stall := true;
-      else
-        replace_only := true;
-      endif;
+    status[e] := LIVE;
+    if AllowNormal(c) then
+      IssueInsert(c, e, OP_INSERT, false);
+    else
+      reserved := reserved + 1;
+      IssueInsert(c, e, OP_INSERT, true);
     endif;
-    if !stall then
-      status[e] := LIVE;
-      IssueInsert(c, e, OP_INSERT, replace_only);
-      if !exists f: entry_t do MapOf(f) = m & status[f] = AT_LANE endexists then
-        contexts[c].phase := PHASE_ENDED;
-        end_queue[end_count] := c;
-        end_count := end_count + 1;
-        maps_ended := maps_ended + 1;
-        end_rank[m] := maps_ended;
-      endif;
+    if !exists f: entry_t do MapOf(f) = m & status[f] = AT_LANE endexists then
+      contexts[c].phase := PHASE_ENDED;
+      end_queue[end_count] := c;
+      end_count := end_count + 1;
+      maps_ended := maps_ended + 1;
+      end_rank[m] := maps_ended;
     endif;
   end;
 endruleset;
 
--- ingress: rehash
+-- ingress: growth and rehash
 
 ruleset c: ctx_t do
-  rule "old region quiet"
-    contexts[c].rehash = REHASH_WAIT & contexts[c].in_flight[0] = 0
+  rule "map grows"
+    contexts[c].phase = PHASE_FILLING &
+    contexts[c].state = STATE_FILL &
+    GrowHit(c)
   ==>
   begin
-    contexts[c].rehash := REHASH_READ;
+    contexts[c].region := 1;
+    contexts[c].state := STATE_GROW_WAIT;
   end;
 
-  rule "move-read issued"
-    contexts[c].rehash = REHASH_READ &
-    contexts[c].next_row < ROW_COUNT &
-    credits[RowTile(contexts[c].next_row)] > 0 &
-    BufferFree() >= SLOTS
-  ==>
-  var request: request_t;
-      t: tile_t;
-  begin
-    t := RowTile(contexts[c].next_row);
-    request.op := OP_MOVE_READ;
-    request.replace_only := false;
-    request.ctx := c;
-    request.region := 0;
-    request.bucket := RowBucket(contexts[c].next_row);
-    undefine request.entry;
-    PushRequest(t, request);
-    reserved := reserved + SLOTS;
-    tile_rows_out[t] := tile_rows_out[t] + 1;
-    contexts[c].rows_out := contexts[c].rows_out + 1;
-    contexts[c].next_row := contexts[c].next_row + 1;
-  end;
-
-  rule "rehash done"
-    contexts[c].rehash = REHASH_READ &
-    contexts[c].next_row = ROW_COUNT &
-    contexts[c].rows_out = 0 &
-    contexts[c].move_inserts = 0 &
-    !exists i: buffer_index_t do buffer[i].valid & buffer[i].ctx = c & !buffer[i].missed endexists
+  -- one rehash engine serves both contexts
+  rule "rehash engine starts"
+    contexts[c].state = STATE_GROW_WAIT &
+    contexts[c].in_flight[0] = 0 &
+    !engine_active
   ==>
   begin
-    assert contexts[c].estimate[0] = 0 "old region count not zero after the rehash";
-    assert contexts[c].in_flight[0] = 0 "old region insert after the rehash";
-    contexts[c].rehash := REHASH_IDLE;
-    contexts[c].next_row := 0;
+    engine_active := true;
+    engine_ctx := c;
+    next_row := 0;
+    contexts[c].state := STATE_MOVE;
   end;
 
-  rule "count exact at the limit"
-    !contexts[c].exact_full &
-    (contexts[c].phase = PHASE_FILLING | contexts[c].phase = PHASE_ENDED) &
+  rule "count settled"
+    contexts[c].state = STATE_SETTLE & Quiet(c)
+  ==>
+  begin
+    contexts[c].state := STATE_FILL;
+  end;
+
+  -- From the seal on, the count cannot change, because every later insert
+  -- of the map is a replace-only probe.
+  rule "map sealed at the limit"
+    !contexts[c].sealed &
+    Open(c) &
+    contexts[c].state = STATE_FILL &
     contexts[c].region = 1 &
     Quiet(c) &
-    Estimate(c) >= MAP_LIMIT
+    !Room(c)
   ==>
   begin
-    assert Estimate(c) = MAP_LIMIT "map holds more than the limit";
-    contexts[c].exact_full := true;
+    assert contexts[c].count = MAP_LIMIT "map holds more than the limit";
+    contexts[c].sealed := true;
   end;
 endruleset;
 
+rule "move-read issued"
+  engine_active &
+  next_row < ROW_COUNT &
+  credits[RowTile(next_row)] > 0 &
+  BufferFree() >= SLOTS
+==>
+var request: request_t;
+    t: tile_t;
+begin
+  t := RowTile(next_row);
+  request.op := OP_MOVE_READ;
+  request.replace_only := false;
+  request.ctx := engine_ctx;
+  request.region := 0;
+  request.bucket := RowBucket(next_row);
+  undefine request.entry;
+  PushRequest(t, request);
+  reserved := reserved + SLOTS;
+  tile_rows_out[t] := tile_rows_out[t] + 1;
+  rows_out := rows_out + 1;
+  next_row := next_row + 1;
+end;
+
+rule "rehash done"
+  engine_active &
+  next_row = ROW_COUNT &
+  rows_out = 0 &
+  contexts[engine_ctx].move_inserts = 0 &
+  !MovedWaiting(engine_ctx)
+==>
+var c: ctx_t;
+begin
+  c := engine_ctx;
+  assert contexts[c].in_flight[0] = 0 "old region insert after the rehash";
+  assert RegionEmpty(c, 0) "old region not empty after the rehash";
+  if Room(c) then
+    contexts[c].state := STATE_FILL;
+  else
+    contexts[c].state := STATE_SETTLE;
+  endif;
+  engine_active := false;
+  undefine engine_ctx;
+  next_row := 0;
+end;
+
+-- A moved entry goes into the new region. A missed entry goes back as a
+-- normal insert while the map has room. Once the map is sealed, a missed
+-- entry stored before the seal is probed once more as replace-only, and one
+-- stored after it is dropped.
 ruleset i: buffer_index_t do
   rule "buffer entry issued"
-    BufferReady(i) & credits[TileOf(KeyOf(buffer[i].entry))] > 0
+    BufferReady(i) &
+    (credits[TileOf(KeyOf(buffer[i].entry))] > 0 | (buffer[i].missed & buffer[i].final & contexts[buffer[i].ctx].sealed))
   ==>
   var c: ctx_t;
       e: entry_t;
@@ -845,19 +913,22 @@ ruleset i: buffer_index_t do
     c := buffer[i].ctx;
     e := buffer[i].entry;
     if !buffer[i].missed then
-      -- A moved entry counts in the old region until its move-insert is
-      -- issued, so that entries waiting in the buffer are not left out.
-      assert contexts[c].estimate[0] > 0 "moved entry was not counted";
-      contexts[c].estimate[0] := contexts[c].estimate[0] - 1;
       BufferClear(i);
       IssueInsert(c, e, OP_MOVE_INSERT, false);
-    elsif Estimate(c) < MAP_LIMIT then
+    elsif contexts[c].sealed then
+      if buffer[i].final then
+        BufferClear(i);
+        status[e] := GONE;
+        contexts[c].overflow := true;
+      else
+        -- the entry's buffer slot becomes the reservation of its probe
+        BufferClear(i);
+        reserved := reserved + 1;
+        IssueInsert(c, e, OP_INSERT, true);
+      endif;
+    else
       BufferClear(i);
       IssueInsert(c, e, OP_INSERT, false);
-    else
-      -- the entry's buffer slot becomes the reservation of its final probe
-      BufferClear(i);
-      IssueInsert(c, e, OP_INSERT, true);
     endif;
   end;
 endruleset;
@@ -867,8 +938,9 @@ endruleset;
 rule "drain started"
   end_count > 0 &
   contexts[end_queue[0]].phase = PHASE_ENDED &
+  contexts[end_queue[0]].state = STATE_FILL &
   Quiet(end_queue[0]) &
-  !BufferHolds(end_queue[0]) &
+  !MissedWaiting(end_queue[0]) &
   !assembler_active
 ==>
 var c: ctx_t;

@@ -1,15 +1,13 @@
 -- Probe pipeline of one bank tile, one rule firing per clock edge
 
 const
-  ENTRY_COUNT: 9;
+  ENTRY_COUNT: 10;
   KEY_COUNT: 7;
   REQUEST_COUNT: 8;
   BUCKETS: 2;
   SLOTS: 2;
   TILE_FIFO_DEPTH: 2;
   RET_CREDITS: 2;
-  RET_QUEUE_DEPTH: 4;
-  RECIRC_DEPTH: 1;
   INSERT_COUNT: 5;
   MAX_SEQ: 3;
 
@@ -24,25 +22,17 @@ type
   fifo_index_t: 0..TILE_FIFO_DEPTH-1;
   fifo_count_t: 0..TILE_FIFO_DEPTH;
   credit_t: 0..RET_CREDITS;
-  ret_index_t: 0..RET_QUEUE_DEPTH-1;
-  ret_count_t: 0..RET_QUEUE_DEPTH;
-  recirc_index_t: 0..RECIRC_DEPTH-1;
-  recirc_count_t: 0..RECIRC_DEPTH;
+  beat_count_t: 0..SLOTS;
   insert_count_t: 0..INSERT_COUNT;
 
   op_t: enum {OP_INSERT, OP_MOVE_READ, OP_DRAIN};
-  stage_op_t: enum {STAGE_PROBE, STAGE_MOVE_READ, STAGE_DRAIN_READ};
+  step_t: enum {STEP_PROBE, STEP_ADDED, STEP_MISSED, STEP_ROW};
   outcome_t: enum {OUT_ADDED, OUT_REPLACED, OUT_KEPT, OUT_DROPPED, OUT_MISSED};
   kind_t: enum {KIND_DRAIN, KIND_MOVE, KIND_MISSED};
   status_t: enum {AT_INGRESS, HELD, GONE, RETURNED};
-  grant_t: enum {GRANT_NONE, GRANT_RECIRC, GRANT_MOVE_READ, GRANT_DRAIN, GRANT_PROBE};
 
-  slot_state_t: record
-    valid: boolean;
-    entry: entry_t;
-  end;
-
-  row_t: array[slot_t] of slot_state_t;
+  slots_t: array[slot_t] of boolean;
+  data_t: array[slot_t] of entry_t;
 
   request_t: record
     op: op_t;
@@ -52,25 +42,22 @@ type
     entry: entry_t;
   end;
 
-  -- one pipeline stage: the operation and the row it read
+  -- read and decision stage; data is the row as read from the SRAM, stale
+  -- slots included, or as taken from the decision stage
   stage_t: record
     valid: boolean;
-    op: stage_op_t;
+    step: step_t;
+    drain: boolean;
+    forward: boolean;
+    read: boolean;
     replace_only: boolean;
     region: region_t;
     home: bucket_t;
     bucket: bucket_t;
     entry: entry_t;
-    fast: boolean;
+    slots: slots_t;
     last: boolean;
-    row: row_t;
-  end;
-
-  probe_t: record
-    replace_only: boolean;
-    home: bucket_t;
-    bucket: bucket_t;
-    entry: entry_t;
+    data: data_t;
   end;
 
   beat_t: record
@@ -80,10 +67,20 @@ type
     entry: entry_t;
   end;
 
+  decision_t: record
+    write: boolean;
+    add: boolean;
+    recirculate: boolean;
+    outcome: outcome_t;
+    slot: slot_t;
+    slots_next: slots_t;
+    data: data_t;
+  end;
+
 var
   -- storage: the SRAM rows keep stale slots, the occupancy bitmap says which are valid
-  sram: array[region_t] of array[bucket_t] of array[slot_t] of entry_t;
-  occupied: array[region_t] of array[bucket_t] of array[slot_t] of boolean;
+  sram: array[region_t] of array[bucket_t] of data_t;
+  occupied: array[region_t] of array[bucket_t] of slots_t;
 
   -- request path
   ingress_credits: fifo_count_t;
@@ -93,26 +90,41 @@ var
   fifo_count: fifo_count_t;
   credit_pulse: boolean;
   credit_spine: boolean;
+  head_known: boolean;
+  head_slots: slots_t;
+
+  -- scheduler
+  second_beat: boolean;
+  drain_turn: boolean;
 
   -- pipeline
-  grant_stage: stage_t;
   read_stage: stage_t;
-  recirc: array[recirc_index_t] of probe_t;
-  recirc_count: recirc_count_t;
-  drain_last: boolean;
+  decision_stage: stage_t;
 
-  -- drain engine
-  draining: boolean;
+  -- pending move-read of region 0
+  move_valid: boolean;
+  move_bucket: bucket_t;
+  move_slots: slots_t;
+
+  -- drain sequencer of region 1
+  drain_busy: boolean;
+  drain_remaining: array[bucket_t] of slots_t;
+  candidate_valid: boolean;
+  candidate_bucket: bucket_t;
+  candidate_slots: slots_t;
+  candidate_last: boolean;
 
   -- return path
-  drain_credits: credit_t;
-  move_credits: credit_t;
-  ret_queue: array[ret_index_t] of beat_t;
-  ret_count: ret_count_t;
+  move_available: credit_t;
+  drain_available: credit_t;
+  move_credit_pulse: boolean;
+  drain_credit_pulse: boolean;
+  ret_valid: boolean;
+  ret: beat_t;
+  pending_valid: boolean;
+  pending: beat_t;
   top_drain: credit_t;
   top_move: credit_t;
-  drain_credit_pulse: boolean;
-  move_credit_pulse: boolean;
 
   -- ghost
   sent: array[request_id_t] of boolean;
@@ -126,24 +138,26 @@ var
 -- Inserts 0, 1, 2 and 4 have home bucket 0 of region 0, so keys 0 and 1 fill
 -- it. Insert 3 has home bucket 1, which starts with one or two entries (5, 6),
 -- so probes recirculate both ways and a full region drops key 2. Insert 4 is
--- replace-only. Region 1 stands for the other context's map (entries 7 and 8,
--- or empty), drained meanwhile.
+-- replace-only. Bucket 0 holds a stale slot of key 0 (entry 9) left by an
+-- earlier map. Region 1 stands for the other context's map (entries 7 and 8
+-- in two rows or in one, or empty), drained meanwhile.
 
 function KeyOf(e: entry_t): key_t;
 begin
-  if e = 0 | e = 2 then return 0;
+  if e = 0 | e = 2 | e = 9 then return 0;
   elsif e = 1 | e = 4 then return 1;
   else return e - 1; endif;
 end;
 
 function SeqOf(e: entry_t): seq_t;
 begin
-  if e = 1 then return 2; elsif e = 2 | e = 4 then return 3; else return 1; endif;
+  if e = 1 then return 2; elsif e = 2 | e = 4 | e = 9 then return 3; else return 1; endif;
 end;
 
-function OtherMap(e: entry_t): boolean;
+-- entries of the probed map: the inserts and the entries of bucket 1
+function OfMap(e: entry_t): boolean;
 begin
-  return e >= 7;
+  return e <= 6;
 end;
 
 function RequestOf(id: request_id_t): request_t;
@@ -182,61 +196,118 @@ end;
 
 -- helpers
 
-function RowEmpty(r: region_t; b: bucket_t): boolean;
+function Empty(slots: slots_t): boolean;
 begin
-  return forall s: slot_t do !occupied[r][b][s] endforall;
+  return !slots[0] & !slots[1];
 end;
 
-function ReadRow(r: region_t; b: bucket_t): row_t;
-var row: row_t;
+function Full(slots: slots_t): boolean;
+begin
+  return slots[0] & slots[1];
+end;
+
+function Beats(slots: slots_t): beat_count_t;
+begin
+  if Full(slots) then return 2; else return 1; endif;
+end;
+
+function RegionEmpty(r: region_t): boolean;
+begin
+  return forall b: bucket_t do Empty(occupied[r][b]) endforall;
+end;
+
+-- Copies a row as the SRAM holds it, stale slots included
+procedure CopyRow(var target: data_t; source: data_t);
 begin
   for s: slot_t do
-    row[s].valid := occupied[r][b][s];
-    if occupied[r][b][s] then row[s].entry := sram[r][b][s]; else undefine row[s].entry; endif;
+    if isundefined(source[s]) then
+      undefine target[s];
+    else
+      target[s] := source[s];
+    endif;
   endfor;
-  return row;
 end;
 
-function SameRow(a: row_t; b: row_t): boolean;
+-- the occupancy and the valid slots of a stage match the row now
+function SameRow(slots: slots_t; data: data_t; r: region_t; b: bucket_t): boolean;
 begin
   return forall s: slot_t do
-    a[s].valid = b[s].valid & (a[s].valid -> a[s].entry = b[s].entry)
+    slots[s] = occupied[r][b][s] & (slots[s] -> data[s] = sram[r][b][s])
   endforall;
 end;
 
--- A probe waits while its row is between read grant and write. The write
--- happens at the decision edge, so the window is the grant stage. Taking the
--- row data from the window instead of waiting is not modelled.
-function InWindow(r: region_t; b: bucket_t): boolean;
+-- Replace decision of a probe on one row: a matching key wins over a free slot
+function Decide(stage: stage_t): decision_t;
+var decision: decision_t;
+    hit: boolean;
+    hit_slot: slot_t;
+    free: boolean;
+    free_slot: slot_t;
+    replace: boolean;
 begin
-  return grant_stage.valid & grant_stage.op = STAGE_PROBE & !grant_stage.fast &
-         grant_stage.region = r & grant_stage.bucket = b;
+  hit := false;
+  for s: slot_t do
+    if !hit & stage.slots[s] & KeyOf(stage.data[s]) = KeyOf(stage.entry) then
+      hit := true;
+      hit_slot := s;
+    endif;
+  endfor;
+  free := !Full(stage.slots);
+  if stage.slots[0] then free_slot := 1; else free_slot := 0; endif;
+
+  replace := hit & SeqOf(stage.entry) > SeqOf(stage.data[hit_slot]);
+  decision.add := !hit & free & !stage.replace_only;
+  decision.write := replace | decision.add;
+  decision.recirculate := !hit & !free & !stage.last;
+  if hit then
+    if replace then decision.outcome := OUT_REPLACED; else decision.outcome := OUT_KEPT; endif;
+  elsif stage.replace_only then
+    decision.outcome := OUT_MISSED;
+  elsif free then
+    decision.outcome := OUT_ADDED;
+  else
+    decision.outcome := OUT_DROPPED;
+  endif;
+
+  if replace then
+    decision.slot := hit_slot;
+  elsif decision.add then
+    decision.slot := free_slot;
+  else
+    undefine decision.slot;
+  endif;
+  decision.slots_next := stage.slots;
+  CopyRow(decision.data, stage.data);
+  if decision.write then
+    decision.slots_next[decision.slot] := true;
+    decision.data[decision.slot] := stage.entry;
+  endif;
+  return decision;
 end;
 
 procedure ClearStage(var stage: stage_t);
 begin
   stage.valid := false;
-  undefine stage.op;
+  undefine stage.step;
+  undefine stage.drain;
+  undefine stage.forward;
+  undefine stage.read;
   undefine stage.replace_only;
   undefine stage.region;
   undefine stage.home;
   undefine stage.bucket;
   undefine stage.entry;
-  undefine stage.fast;
+  undefine stage.slots;
   undefine stage.last;
-  undefine stage.row;
+  undefine stage.data;
 end;
 
-procedure PushBeat(kind: kind_t; has_entry: boolean; done: boolean; e: entry_t);
-var beat: beat_t;
+procedure MakeBeat(var beat: beat_t; kind: kind_t; has_entry: boolean; done: boolean; e: entry_t);
 begin
-  assert ret_count < RET_QUEUE_DEPTH "return queue overflow";
   beat.kind := kind;
   beat.has_entry := has_entry;
   beat.done := done;
   if has_entry then beat.entry := e; else undefine beat.entry; endif;
-  ret_queue[ret_count] := beat;
-  ret_count := ret_count + 1;
 end;
 
 procedure PopFifo();
@@ -249,17 +320,17 @@ begin
   credit_pulse := true;
 end;
 
--- a probe carries its entry, a row read carries the row it emptied
+-- a probe carries its entry until it decides, a row read the slots it read
 function StageCopies(stage: stage_t; e: entry_t): 0..SLOTS;
 var copies: 0..SLOTS;
 begin
   copies := 0;
   if stage.valid then
-    if stage.op = STAGE_PROBE then
-      if stage.entry = e & !stage.fast then copies := 1; endif;
-    else
+    if stage.step = STEP_PROBE | stage.step = STEP_MISSED then
+      if stage.entry = e then copies := 1; endif;
+    elsif stage.step = STEP_ROW then
       for s: slot_t do
-        if stage.row[s].valid & stage.row[s].entry = e then copies := copies + 1; endif;
+        if stage.slots[s] & stage.data[s] = e then copies := copies + 1; endif;
       endfor;
     endif;
   endif;
@@ -273,34 +344,62 @@ begin
   for r: region_t do for b: bucket_t do for s: slot_t do
     if occupied[r][b][s] & sram[r][b][s] = e then copies := copies + 1; endif;
   endfor; endfor; endfor;
+  -- rows the drain sequencer has taken from the bitmap but not yet read
+  for b: bucket_t do for s: slot_t do
+    if drain_busy & (drain_remaining[b][s] | (candidate_valid & candidate_bucket = b & candidate_slots[s])) &
+       sram[1][b][s] = e then
+      copies := copies + 1;
+    endif;
+  endfor; endfor;
   if spine_valid & spine.op = OP_INSERT & spine.entry = e then copies := copies + 1; endif;
   for i: fifo_index_t do
     if i < fifo_count & fifo[i].op = OP_INSERT & fifo[i].entry = e then copies := copies + 1; endif;
   endfor;
-  copies := copies + StageCopies(grant_stage, e) + StageCopies(read_stage, e);
-  for i: recirc_index_t do
-    if i < recirc_count & recirc[i].entry = e then copies := copies + 1; endif;
-  endfor;
-  for i: ret_index_t do
-    if i < ret_count & ret_queue[i].has_entry & ret_queue[i].entry = e then copies := copies + 1; endif;
-  endfor;
+  copies := copies + StageCopies(read_stage, e) + StageCopies(decision_stage, e);
+  if ret_valid & ret.has_entry & ret.entry = e then copies := copies + 1; endif;
+  if pending_valid & pending.has_entry & pending.entry = e then copies := copies + 1; endif;
   return copies;
+end;
+
+-- credits of each return kind that are reserved or spent and not yet back
+function StageCredits(stage: stage_t; kind: kind_t): beat_count_t;
+begin
+  if !stage.valid then return 0; endif;
+  if stage.step = STEP_ROW then
+    if stage.drain = (kind = KIND_DRAIN) then return Beats(stage.slots); endif;
+  elsif kind = KIND_MOVE & stage.replace_only & (stage.step = STEP_PROBE | stage.step = STEP_MISSED) then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function BeatCredits(valid: boolean; beat: beat_t; kind: kind_t): 0..1;
+begin
+  if valid & ((beat.kind = KIND_DRAIN) = (kind = KIND_DRAIN)) then return 1; endif;
+  return 0;
+end;
+
+function CreditsOut(kind: kind_t): 0..8;
+begin
+  return StageCredits(read_stage, kind) + StageCredits(decision_stage, kind) +
+         BeatCredits(ret_valid, ret, kind) + BeatCredits(pending_valid, pending, kind);
 end;
 
 function Finished(): boolean;
 begin
   return forall id: request_id_t do sent[id] endforall &
-         !spine_valid & fifo_count = 0 & !grant_stage.valid & !read_stage.valid &
-         recirc_count = 0 & !draining & ret_count = 0 & move_done_seen = BUCKETS & drain_done_seen;
+         !spine_valid & fifo_count = 0 & !read_stage.valid & !decision_stage.valid &
+         !move_valid & !drain_busy & !ret_valid & !pending_valid &
+         move_done_seen = BUCKETS & drain_done_seen;
 end;
 
 -- Stored value of each key is the newest of its accepted entries, one copy each
 function DataCorrect(): boolean;
 begin
   return forall e: entry_t do
-    (status[e] = RETURNED & !OtherMap(e)) ->
+    (status[e] = RETURNED & OfMap(e)) ->
       forall f: entry_t do
-        (f != e & KeyOf(f) = KeyOf(e)) ->
+        (f != e & OfMap(f) & KeyOf(f) = KeyOf(e)) ->
           (status[f] = GONE & (SeqOf(f) < SeqOf(e) | outcome[f] = OUT_MISSED | outcome[f] = OUT_DROPPED))
       endforall
   endforall;
@@ -308,14 +407,15 @@ end;
 
 function KeyKept(k: key_t): boolean;
 begin
-  return (exists e: entry_t do KeyOf(e) = k & !OtherMap(e) & status[e] != AT_INGRESS &
+  return (exists e: entry_t do KeyOf(e) = k & OfMap(e) & status[e] != AT_INGRESS &
             !(status[e] = GONE & (outcome[e] = OUT_MISSED | outcome[e] = OUT_DROPPED)) endexists) ->
          (exists e: entry_t do KeyOf(e) = k & status[e] = RETURNED endexists);
 end;
 
--- start: bucket 1 of region 0 half or fully occupied, region 1 empty or two rows
+-- start: bucket 1 of region 0 half or fully occupied, region 1 empty, two
+-- rows of one entry or one full row
 
-ruleset full: boolean; other: boolean do
+ruleset full: boolean; other: 0..2 do
   startstate
   begin
     for r: region_t do for b: bucket_t do for s: slot_t do
@@ -334,12 +434,21 @@ ruleset full: boolean; other: boolean do
       occupied[0][1][1] := true;
       status[6] := HELD;
     endif;
-    if other then
+    sram[0][0][0] := 9;
+    status[9] := GONE;
+    if other = 1 then
       sram[1][0][1] := 7;
       occupied[1][0][1] := true;
-      status[7] := HELD;
       sram[1][1][0] := 8;
       occupied[1][1][0] := true;
+    elsif other = 2 then
+      sram[1][0][0] := 7;
+      occupied[1][0][0] := true;
+      sram[1][0][1] := 8;
+      occupied[1][0][1] := true;
+    endif;
+    if other != 0 then
+      status[7] := HELD;
       status[8] := HELD;
     endif;
 
@@ -350,20 +459,31 @@ ruleset full: boolean; other: boolean do
     fifo_count := 0;
     credit_pulse := false;
     credit_spine := false;
-    ClearStage(grant_stage);
+    head_known := false;
+    undefine head_slots;
+    second_beat := false;
+    drain_turn := false;
     ClearStage(read_stage);
-    undefine recirc;
-    recirc_count := 0;
-    drain_last := false;
-    draining := false;
-    drain_credits := RET_CREDITS;
-    move_credits := RET_CREDITS;
-    undefine ret_queue;
-    ret_count := 0;
+    ClearStage(decision_stage);
+    move_valid := false;
+    undefine move_bucket;
+    undefine move_slots;
+    drain_busy := false;
+    undefine drain_remaining;
+    candidate_valid := false;
+    undefine candidate_bucket;
+    undefine candidate_slots;
+    undefine candidate_last;
+    move_available := RET_CREDITS;
+    drain_available := RET_CREDITS;
+    move_credit_pulse := false;
+    drain_credit_pulse := false;
+    ret_valid := false;
+    undefine ret;
+    pending_valid := false;
+    undefine pending;
     top_drain := 0;
     top_move := 0;
-    drain_credit_pulse := false;
-    move_credit_pulse := false;
     for id: request_id_t do sent[id] := false; endfor;
     results := 0;
     drain_done_seen := false;
@@ -372,306 +492,443 @@ ruleset full: boolean; other: boolean do
 endruleset;
 
 -- One clock edge. The ingress may send one request, and the top may pop one
--- beat of each kind. Later stages are updated first.
+-- beat of each kind. Every signal of the cycle is worked out from the
+-- registers first, and the registers are then written.
 ruleset send: 0..REQUEST_COUNT; pop_drain: boolean; pop_move: boolean do
   rule "clock edge"
     (send = REQUEST_COUNT | (MaySend(send) & ingress_credits > 0)) &
     (!pop_drain | top_drain > 0) &
     (!pop_move | top_move > 0)
   ==>
-  var port_busy: boolean;
-      result_sent: boolean;
-      recirc_in: boolean;
-      recirc_probe: probe_t;
-      grant: grant_t;
-      stage: stage_t;
-      matched: boolean;
-      free: boolean;
-      hit: slot_t;
-      result: outcome_t;
-      e: entry_t;
-      left: 0..SLOTS;
-      found: boolean;
-      row: bucket_t;
-      head: request_t;
-      next_bucket: bucket_t;
-      probe_ready: boolean;
+  var head: request_t;
+      head_valid: boolean;
+      head_probe: boolean;
+      head_move: boolean;
+      head_drain: boolean;
+      next_valid: boolean;
+      next_row_valid: boolean;
+      next: request_t;
+      r_probe: boolean;
+      d_probe: boolean;
+      decision: decision_t;
+      d_write: boolean;
+      d_recirculate: boolean;
+      d_final: boolean;
+      d_next_bucket: bucket_t;
+      override: boolean;
+      head_in_window: boolean;
+      recirculate_in_window: boolean;
+      r_replace_only: boolean;
+      move_ready: boolean;
       drain_ready: boolean;
+      probe_ready: boolean;
+      contested: boolean;
+      grant_move: boolean;
+      grant_drain: boolean;
+      grant_probe: boolean;
+      head_fast: boolean;
+      grant_fast_add: boolean;
+      grant_fast_missed: boolean;
+      take_move: boolean;
+      take_drain: boolean;
+      take_probe: boolean;
+      take_fast_add: boolean;
+      region_in_flight: boolean;
+      dispatch_move: boolean;
+      dispatch_drain: boolean;
+      pop: boolean;
+      move_release: boolean;
+      move_reserve: 0..SLOTS;
+      drain_reserve: 0..SLOTS;
+      missed_beat: boolean;
+      row_beat: boolean;
+      first_valid: boolean;
+      second_valid: boolean;
+      first: beat_t;
+      second: beat_t;
+      first_slot: slot_t;
+      probe_lookup: slots_t;
+      head_lookup: slots_t;
+      next_lookup: slots_t;
+      region_slots: array[bucket_t] of slots_t;
+      head_changes: boolean;
+      next_changes: boolean;
+      move_bucket_next: bucket_t;
+      move_sets: slots_t;
+      read_data: data_t;
+      stage: stage_t;
+      found: boolean;
       credit_returning: boolean;
+      move_bucket_taken: bucket_t;
+      move_slots_taken: slots_t;
+      drain_bucket_taken: bucket_t;
+      drain_slots_taken: slots_t;
+      drain_last_taken: boolean;
+      next_read: stage_t;
   begin
-    credit_returning := credit_pulse;
-    credit_pulse := false;
-    port_busy := false;
-    result_sent := false;
-    recirc_in := false;
+    -- queue head and the entry behind it
+    head_valid := fifo_count > 0;
+    if head_valid then head := fifo[0]; else undefine head; endif;
+    head_probe := head_valid & head.op = OP_INSERT;
+    head_move := head_valid & head.op = OP_MOVE_READ;
+    head_drain := head_valid & head.op = OP_DRAIN;
+    next_valid := fifo_count > 1;
+    if next_valid then next := fifo[1]; else undefine next; endif;
+    next_row_valid := next_valid & next.op != OP_DRAIN;
 
-    -- top: pop beats, credits come back through a register
-    if drain_credit_pulse then drain_credits := drain_credits + 1; endif;
-    if move_credit_pulse then move_credits := move_credits + 1; endif;
-    drain_credit_pulse := pop_drain;
-    move_credit_pulse := pop_move;
+    r_probe := read_stage.valid & read_stage.step = STEP_PROBE;
+    d_probe := decision_stage.valid & decision_stage.step = STEP_PROBE;
+    r_replace_only := r_probe & read_stage.replace_only;
+
+    -- decision on the registered row
+    d_write := false;
+    d_recirculate := false;
+    d_final := false;
+    undefine decision;
+    undefine d_next_bucket;
+    if d_probe then
+      assert SameRow(decision_stage.slots, decision_stage.data, decision_stage.region, decision_stage.bucket)
+        "decision on a stale row";
+      decision := Decide(decision_stage);
+      d_write := decision.write;
+      d_recirculate := decision.recirculate;
+      d_final := !decision.recirculate;
+      d_next_bucket := (decision_stage.bucket + 1) % BUCKETS;
+    endif;
+    override := d_write | d_recirculate;
+
+    -- A probe to the row of the probe in the read stage takes that probe's
+    -- merged row from the decision stage a cycle later.
+    head_in_window := head_probe & r_probe & read_stage.region = head.region & read_stage.bucket = head.bucket;
+    recirculate_in_window := d_recirculate & r_probe & read_stage.region = decision_stage.region &
+                             read_stage.bucket = d_next_bucket;
+
+    -- scheduler: write or recirculation, then move-read, then drain reads
+    -- and new probes taking turns
+    move_ready := move_valid & !(r_probe & read_stage.region = 0 & read_stage.bucket = move_bucket) &
+                  Beats(move_slots) <= move_available & !second_beat &
+                  !(Full(move_slots) & r_replace_only);
+    drain_ready := candidate_valid & !(r_probe & read_stage.region = 1 & read_stage.bucket = candidate_bucket) &
+                   Beats(candidate_slots) <= drain_available & !second_beat &
+                   !(Full(candidate_slots) & r_replace_only);
+    probe_ready := head_probe & (!head.replace_only | (move_available > 0 & !second_beat));
+    contested := drain_ready & probe_ready;
+    grant_move := move_ready;
+    grant_drain := !move_ready & drain_ready & (!probe_ready | drain_turn);
+    grant_probe := !move_ready & probe_ready & (!drain_ready | !drain_turn);
+
+    -- an empty home bucket is written at the grant without a read
+    head_fast := head_probe & head_known & Empty(head_slots) & !head_in_window;
+    grant_fast_add := grant_probe & head_fast & !head.replace_only;
+    grant_fast_missed := grant_probe & head_fast & head.replace_only;
+
+    take_move := grant_move & !override;
+    take_drain := grant_drain & !override;
+    take_probe := grant_probe & !override;
+    take_fast_add := grant_fast_add & !override;
+
+    -- move-reads and drains leave the queue without the port
+    region_in_flight := (r_probe & read_stage.region = 1) | (d_probe & decision_stage.region = 1);
+    dispatch_move := head_move & !move_valid & head_known;
+    dispatch_drain := head_drain & !drain_busy & !region_in_flight;
+    pop := take_probe | dispatch_move | dispatch_drain;
+
+    undefine move_bucket_taken;
+    undefine move_slots_taken;
+    if take_move then
+      move_bucket_taken := move_bucket;
+      move_slots_taken := move_slots;
+    endif;
+    undefine drain_bucket_taken;
+    undefine drain_slots_taken;
+    undefine drain_last_taken;
+    if take_drain then
+      drain_bucket_taken := candidate_bucket;
+      drain_slots_taken := candidate_slots;
+      drain_last_taken := candidate_last;
+    endif;
+
+    -- results and beats of the decision stage
+    move_release := d_final & decision_stage.replace_only & decision.outcome != OUT_MISSED;
+    missed_beat := (d_final & decision.outcome = OUT_MISSED) |
+                   (decision_stage.valid & decision_stage.step = STEP_MISSED);
+    row_beat := decision_stage.valid & decision_stage.step = STEP_ROW;
+    first_valid := missed_beat | row_beat;
+    second_valid := row_beat & Full(decision_stage.slots);
+    assert !(pending_valid & first_valid) "return register taken twice";
+    undefine first;
+    undefine second;
+    if row_beat then
+      if decision_stage.slots[0] then first_slot := 0; else first_slot := 1; endif;
+      if decision_stage.drain then
+        MakeBeat(first, KIND_DRAIN, !Empty(decision_stage.slots), decision_stage.last & !second_valid,
+                 decision_stage.data[first_slot]);
+        if second_valid then MakeBeat(second, KIND_DRAIN, true, decision_stage.last, decision_stage.data[1]); endif;
+      else
+        if Empty(decision_stage.slots) then
+          MakeBeat(first, KIND_MOVE, false, true, 0);
+        else
+          MakeBeat(first, KIND_MOVE, true, !second_valid, decision_stage.data[first_slot]);
+        endif;
+        if second_valid then MakeBeat(second, KIND_MOVE, true, true, decision_stage.data[1]); endif;
+      endif;
+    elsif missed_beat then
+      MakeBeat(first, KIND_MISSED, true, false, decision_stage.entry);
+    endif;
+
+    -- lookups of this cycle, before the bitmap changes
+    undefine probe_lookup;
+    if r_probe then probe_lookup := occupied[read_stage.region][read_stage.bucket]; endif;
+    undefine head_lookup;
+    if head_probe | head_move then head_lookup := occupied[head.region][head.bucket]; endif;
+    undefine next_lookup;
+    if next_row_valid then next_lookup := occupied[next.region][next.bucket]; endif;
+    region_slots := occupied[1];
+
+    head_changes := (head_probe | head_move) &
+                    ((d_probe & decision_stage.region = head.region & decision_stage.bucket = head.bucket) |
+                     (grant_move & head.region = 0 & move_bucket = head.bucket));
+    next_changes := next_row_valid &
+                    ((d_probe & decision_stage.region = next.region & decision_stage.bucket = next.bucket) |
+                     (grant_move & next.region = 0 & move_bucket = next.bucket) |
+                     (grant_probe & head.region = next.region & head.bucket = next.bucket) |
+                     (dispatch_drain & next.region = 1));
+
+    -- top: pops, and the router FIFOs take the return register
     if pop_drain then top_drain := top_drain - 1; endif;
     if pop_move then top_move := top_move - 1; endif;
-
-    -- return bus: one beat an edge
-    if ret_count > 0 then
-      if ret_queue[0].kind = KIND_DRAIN then
+    if ret_valid then
+      if ret.kind = KIND_DRAIN then
         assert top_drain < RET_CREDITS "drain FIFO overflow in the top";
         top_drain := top_drain + 1;
-        if ret_queue[0].done then drain_done_seen := true; endif;
+        if ret.done then drain_done_seen := true; endif;
       else
         assert top_move < RET_CREDITS "move FIFO overflow in the top";
         top_move := top_move + 1;
-        if ret_queue[0].kind = KIND_MOVE & ret_queue[0].done then move_done_seen := move_done_seen + 1; endif;
+        if ret.kind = KIND_MOVE & ret.done then move_done_seen := move_done_seen + 1; endif;
       endif;
-      if ret_queue[0].has_entry then
-        if ret_queue[0].kind = KIND_MISSED then
-          status[ret_queue[0].entry] := GONE;
+      if ret.has_entry then
+        if ret.kind = KIND_MISSED then
+          status[ret.entry] := GONE;
         else
-          status[ret_queue[0].entry] := RETURNED;
+          status[ret.entry] := RETURNED;
         endif;
       endif;
-      for i: ret_index_t do
-        if i + 1 < ret_count then ret_queue[i] := ret_queue[i + 1]; endif;
-      endfor;
-      ret_count := ret_count - 1;
-      undefine ret_queue[ret_count];
     endif;
 
-    -- decision on the registered read data, write at this edge
-    if read_stage.valid then
-      stage := read_stage;
-      if stage.op = STAGE_PROBE & stage.fast then
-        outcome[stage.entry] := OUT_ADDED;
-        results := results + 1;
-        result_sent := true;
-      elsif stage.op = STAGE_PROBE then
-        assert SameRow(stage.row, ReadRow(stage.region, stage.bucket)) "decision on a stale row";
-        e := stage.entry;
-        matched := false;
-        free := false;
-        for s: slot_t do
-          if !matched & stage.row[s].valid & KeyOf(stage.row[s].entry) = KeyOf(e) then
-            matched := true;
-            hit := s;
-          endif;
-        endfor;
-        if !matched then
-          for s: slot_t do
-            if !free & !stage.row[s].valid then
-              free := true;
-              hit := s;
-            endif;
-          endfor;
-        endif;
+    -- return register, with room for the second beat of a full row
+    ret_valid := pending_valid | first_valid;
+    if pending_valid then
+      ret := pending;
+    elsif first_valid then
+      ret := first;
+    else
+      undefine ret;
+    endif;
+    pending_valid := second_valid;
+    if second_valid then pending := second; else undefine pending; endif;
 
-        undefine result;
-        if matched then
-          if SeqOf(e) > SeqOf(stage.row[hit].entry) then
-            status[stage.row[hit].entry] := GONE;
-            outcome[stage.row[hit].entry] := OUT_REPLACED;
-            sram[stage.region][stage.bucket][hit] := e;
-            port_busy := true;
-            result := OUT_REPLACED;
-            status[e] := HELD;
-          else
-            status[e] := GONE;
-            result := OUT_KEPT;
-          endif;
-        elsif free & !stage.replace_only then
-          sram[stage.region][stage.bucket][hit] := e;
-          occupied[stage.region][stage.bucket][hit] := true;
-          port_busy := true;
-          result := OUT_ADDED;
-          status[e] := HELD;
-        elsif free then
-          result := OUT_MISSED;
-        else
-          next_bucket := (stage.bucket + 1) % BUCKETS;
-          if next_bucket = stage.home then
-            if stage.replace_only then
-              result := OUT_MISSED;
-            else
-              status[e] := GONE;
-              result := OUT_DROPPED;
-            endif;
-          else
-            recirc_in := true;
-            recirc_probe.replace_only := stage.replace_only;
-            recirc_probe.home := stage.home;
-            recirc_probe.bucket := next_bucket;
-            recirc_probe.entry := e;
-          endif;
-        endif;
+    -- return credits, back through a register
+    if take_move then move_reserve := Beats(move_slots_taken);
+    elsif take_probe & head.replace_only then move_reserve := 1;
+    else move_reserve := 0; endif;
+    if take_drain then drain_reserve := Beats(drain_slots_taken); else drain_reserve := 0; endif;
+    assert move_reserve <= move_available & drain_reserve <= drain_available "credit reserved twice";
+    move_available := move_available + (move_credit_pulse ? 1 : 0) + (move_release ? 1 : 0) - move_reserve;
+    drain_available := drain_available + (drain_credit_pulse ? 1 : 0) - drain_reserve;
+    move_credit_pulse := pop_move;
+    drain_credit_pulse := pop_drain;
 
-        if !recirc_in then
-          outcome[e] := result;
-          results := results + 1;
-          result_sent := true;
-          if stage.replace_only then
-            PushBeat(KIND_MISSED, result = OUT_MISSED, false, e);
-          endif;
-        endif;
-      elsif stage.op = STAGE_MOVE_READ then
-        left := 0;
-        for s: slot_t do
-          if stage.row[s].valid then left := left + 1; endif;
-        endfor;
-        if left = 0 then
-          PushBeat(KIND_MOVE, false, true, 0);
-          move_credits := move_credits + 1;
-        else
-          if left = 1 then move_credits := move_credits + 1; endif;
-          for s: slot_t do
-            if stage.row[s].valid then
-              left := left - 1;
-              PushBeat(KIND_MOVE, true, left = 0, stage.row[s].entry);
-            endif;
-          endfor;
-        endif;
+    -- result bus
+    if d_final then
+      outcome[decision_stage.entry] := decision.outcome;
+      results := results + 1;
+    elsif decision_stage.valid & decision_stage.step = STEP_ADDED then
+      outcome[decision_stage.entry] := OUT_ADDED;
+      results := results + 1;
+    elsif decision_stage.valid & decision_stage.step = STEP_MISSED then
+      outcome[decision_stage.entry] := OUT_MISSED;
+      results := results + 1;
+    endif;
+
+    -- SRAM port: the decision's write, the recirculation's read, a write
+    -- without a read, or the granted read
+    undefine read_data;
+    if d_write then
+      assert !(read_stage.valid & read_stage.read & read_stage.region = decision_stage.region &
+               read_stage.bucket = decision_stage.bucket) "row written under a read";
+      CopyRow(sram[decision_stage.region][decision_stage.bucket], decision.data);
+      if decision.add then
+        occupied[decision_stage.region][decision_stage.bucket][decision.slot] := true;
       else
-        left := 0;
-        for s: slot_t do
-          if stage.row[s].valid then left := left + 1; endif;
-        endfor;
-        if left = 1 then drain_credits := drain_credits + 1; endif;
-        for s: slot_t do
-          if stage.row[s].valid then
-            left := left - 1;
-            PushBeat(KIND_DRAIN, true, left = 0 & stage.last, stage.row[s].entry);
-          endif;
-        endfor;
+        status[decision_stage.data[decision.slot]] := GONE;
+        outcome[decision_stage.data[decision.slot]] := OUT_REPLACED;
       endif;
+    elsif d_recirculate then
+      if !recirculate_in_window then
+        CopyRow(read_data, sram[decision_stage.region][d_next_bucket]);
+      endif;
+    elsif take_fast_add then
+      sram[head.region][head.bucket][0] := head.entry;
+      undefine sram[head.region][head.bucket][1];
+      occupied[head.region][head.bucket][0] := true;
+    elsif take_move then
+      if !Empty(move_slots_taken) then CopyRow(read_data, sram[0][move_bucket_taken]); endif;
+    elsif take_drain then
+      if !Empty(drain_slots_taken) then CopyRow(read_data, sram[1][drain_bucket_taken]); endif;
+    elsif take_probe & !head_fast & !head_in_window then
+      CopyRow(read_data, sram[head.region][head.bucket]);
+    endif;
+    if d_final & (decision.outcome = OUT_KEPT | decision.outcome = OUT_DROPPED) then
+      status[decision_stage.entry] := GONE;
     endif;
 
-    -- a drain request goes from the FIFO head to the drain engine
-    if fifo_count > 0 then
-      if fifo[0].op = OP_DRAIN & !draining then
-        draining := true;
-        PopFifo();
-      endif;
+    -- bitmap: a move-read clears its row, a drain its region
+    if take_move then
+      for s: slot_t do occupied[0][move_bucket_taken][s] := false; endfor;
+    endif;
+    if dispatch_drain then
+      for b: bucket_t do for s: slot_t do occupied[1][b][s] := false; endfor; endfor;
     endif;
 
-    -- An empty region ends with a lone done beat, which needs no read.
-    if draining & drain_credits >= 1 then
-      if forall b: bucket_t do RowEmpty(1, b) endforall then
-        drain_credits := drain_credits - 1;
-        PushBeat(KIND_DRAIN, false, true, 0);
-        draining := false;
+    -- pending move-read; slots set while it waits are added to its copy
+    for s: slot_t do move_sets[s] := false; endfor;
+    if dispatch_move | move_valid then
+      if dispatch_move then move_bucket_next := head.bucket; else move_bucket_next := move_bucket; endif;
+      if d_write & decision.add & decision_stage.region = 0 & decision_stage.bucket = move_bucket_next then
+        move_sets[decision.slot] := true;
+      endif;
+      if take_fast_add & head.region = 0 & head.bucket = move_bucket_next then
+        move_sets[0] := true;
       endif;
     endif;
-
-    -- scheduler: write, recirculated probe, move-read, drain read, new probe
-    grant := GRANT_NONE;
-    if !port_busy then
-      if recirc_count > 0 & !InWindow(0, recirc[0].bucket) then
-        grant := GRANT_RECIRC;
-      elsif fifo_count > 0 then
-        head := fifo[0];
-        if head.op = OP_MOVE_READ & move_credits >= SLOTS then
-          grant := GRANT_MOVE_READ;
-        endif;
-      endif;
-
-      if grant = GRANT_NONE then
-        drain_ready := draining & drain_credits >= SLOTS;
-        probe_ready := false;
-        if fifo_count > 0 then
-          head := fifo[0];
-          probe_ready := head.op = OP_INSERT & !InWindow(head.region, head.bucket) &
-                         (!head.replace_only | move_credits >= 1);
-        endif;
-        -- drain reads and new probes take turns when both are ready
-        if drain_ready & (!probe_ready | !drain_last) then
-          grant := GRANT_DRAIN;
-        elsif probe_ready then
-          grant := GRANT_PROBE;
-        endif;
-      endif;
-    endif;
-    if grant = GRANT_DRAIN then
-      drain_last := true;
-    elsif grant = GRANT_PROBE then
-      drain_last := false;
+    if dispatch_move then
+      move_valid := true;
+      move_bucket := head.bucket;
+      for s: slot_t do move_slots[s] := head_slots[s] | move_sets[s]; endfor;
+    elsif take_move then
+      move_valid := false;
+      undefine move_bucket;
+      undefine move_slots;
+    elsif move_valid then
+      for s: slot_t do move_slots[s] := move_slots[s] | move_sets[s]; endfor;
     endif;
 
-    -- read grant, or a write without a read for an empty bucket
-    ClearStage(stage);
-    if grant = GRANT_RECIRC | grant = GRANT_PROBE then
-      stage.op := STAGE_PROBE;
-      if grant = GRANT_RECIRC then
-        stage.replace_only := recirc[0].replace_only;
-        stage.region := 0;
-        stage.home := recirc[0].home;
-        stage.bucket := recirc[0].bucket;
-        stage.entry := recirc[0].entry;
-        for i: recirc_index_t do
-          if i + 1 < recirc_count then recirc[i] := recirc[i + 1]; endif;
-        endfor;
-        recirc_count := recirc_count - 1;
-        undefine recirc[recirc_count];
-      else
-        stage.replace_only := head.replace_only;
-        stage.region := head.region;
-        stage.home := head.bucket;
-        stage.bucket := head.bucket;
-        stage.entry := head.entry;
-        if head.replace_only then move_credits := move_credits - 1; endif;
-        PopFifo();
-      endif;
-      -- An empty bucket is written at the grant without a read. The
-      -- result still leaves from the decision stage, two edges later,
-      -- because that stage may be sending another probe's result now.
-      stage.valid := true;
-      undefine stage.last;
-      if !stage.replace_only & RowEmpty(stage.region, stage.bucket) then
-        stage.fast := true;
-        sram[stage.region][stage.bucket][0] := stage.entry;
-        occupied[stage.region][stage.bucket][0] := true;
-      else
-        stage.fast := false;
-        stage.row := ReadRow(stage.region, stage.bucket);
-      endif;
-    elsif grant = GRANT_MOVE_READ then
-      stage.valid := true;
-      stage.op := STAGE_MOVE_READ;
-      stage.region := head.region;
-      stage.bucket := head.bucket;
-      stage.row := ReadRow(head.region, head.bucket);
-      for s: slot_t do occupied[head.region][head.bucket][s] := false; endfor;
-      move_credits := move_credits - SLOTS;
-      PopFifo();
-    elsif grant = GRANT_DRAIN then
+    -- drain sequencer: the candidate is the lowest occupied row left
+    if dispatch_drain then
+      drain_busy := true;
+      drain_remaining := region_slots;
+      candidate_valid := false;
+      undefine candidate_bucket;
+      undefine candidate_slots;
+      undefine candidate_last;
+    elsif take_drain & candidate_last then
+      drain_busy := false;
+      undefine drain_remaining;
+      candidate_valid := false;
+      undefine candidate_bucket;
+      undefine candidate_slots;
+      undefine candidate_last;
+    elsif drain_busy & (!candidate_valid | take_drain) then
       found := false;
+      candidate_bucket := 0;
+      for s: slot_t do candidate_slots[s] := false; endfor;
       for b: bucket_t do
-        if !found & !RowEmpty(1, b) then
+        if !found & !Empty(drain_remaining[b]) then
           found := true;
-          row := b;
+          candidate_bucket := b;
+          candidate_slots := drain_remaining[b];
         endif;
       endfor;
-      assert found "drain read of an empty region";
-      stage.valid := true;
-      stage.op := STAGE_DRAIN_READ;
-      stage.region := 1;
-      stage.bucket := row;
-      stage.row := ReadRow(1, row);
-      for s: slot_t do occupied[1][row][s] := false; endfor;
-      stage.last := forall b: bucket_t do RowEmpty(1, b) endforall;
-      if stage.last then draining := false; endif;
-      drain_credits := drain_credits - SLOTS;
+      for s: slot_t do drain_remaining[candidate_bucket][s] := false; endfor;
+      candidate_last := forall b: bucket_t do Empty(drain_remaining[b]) endforall;
+      candidate_valid := true;
     endif;
 
-    if recirc_in then
-      assert recirc_count < RECIRC_DEPTH "recirculation register overflow";
-      recirc[recirc_count] := recirc_probe;
-      recirc_count := recirc_count + 1;
+    -- a full row fills the return register two cycles running
+    second_beat := (take_move & Full(move_slots_taken)) | (take_drain & Full(drain_slots_taken));
+    if contested & (take_drain | take_probe) then drain_turn := !drain_turn; endif;
+
+    -- read stage register
+    ClearStage(next_read);
+    if d_recirculate then
+      next_read := decision_stage;
+      next_read.bucket := d_next_bucket;
+      next_read.forward := recirculate_in_window;
+      next_read.read := !recirculate_in_window;
+      undefine next_read.slots;
+      undefine next_read.last;
+      CopyRow(next_read.data, read_data);
+    elsif take_move then
+      next_read.valid := true;
+      next_read.step := STEP_ROW;
+      next_read.drain := false;
+      next_read.forward := false;
+      next_read.read := !Empty(move_slots_taken);
+      next_read.region := 0;
+      next_read.bucket := move_bucket_taken;
+      next_read.slots := move_slots_taken;
+      next_read.last := true;
+      CopyRow(next_read.data, read_data);
+    elsif take_drain then
+      next_read.valid := true;
+      next_read.step := STEP_ROW;
+      next_read.drain := true;
+      next_read.forward := false;
+      next_read.read := !Empty(drain_slots_taken);
+      next_read.region := 1;
+      next_read.bucket := drain_bucket_taken;
+      next_read.slots := drain_slots_taken;
+      next_read.last := drain_last_taken;
+      CopyRow(next_read.data, read_data);
+    elsif take_probe then
+      next_read.valid := true;
+      if grant_fast_add then
+        next_read.step := STEP_ADDED;
+      elsif grant_fast_missed then
+        next_read.step := STEP_MISSED;
+      else
+        next_read.step := STEP_PROBE;
+      endif;
+      next_read.forward := !head_fast & head_in_window;
+      next_read.read := !head_fast & !head_in_window;
+      next_read.replace_only := head.replace_only;
+      next_read.region := head.region;
+      next_read.home := head.bucket;
+      next_read.bucket := head.bucket;
+      next_read.entry := head.entry;
+      CopyRow(next_read.data, read_data);
     endif;
 
-    -- registered read data
-    read_stage := grant_stage;
-    grant_stage := stage;
+    -- decision stage register, with the read data registered beside the macros
+    stage := read_stage;
+    if read_stage.valid & read_stage.step = STEP_PROBE then
+      stage.last := (read_stage.bucket + 1) % BUCKETS = read_stage.home;
+      if read_stage.forward then
+        assert d_probe & decision_stage.region = read_stage.region & decision_stage.bucket = read_stage.bucket
+          "forwarded row not in the decision stage";
+        stage.slots := decision.slots_next;
+        CopyRow(stage.data, decision.data);
+      else
+        stage.slots := probe_lookup;
+      endif;
+    endif;
+    decision_stage := stage;
+    read_stage := next_read;
 
-    -- request path: spine register, FIFO write, credit return
+    -- looked-up occupancy of the queue head, dropped when its row may change
+    if pop then
+      head_known := next_row_valid & !next_changes;
+      if next_row_valid then head_slots := next_lookup; else undefine head_slots; endif;
+    else
+      head_known := (head_probe | head_move) & !head_changes;
+      if head_probe | head_move then head_slots := head_lookup; else undefine head_slots; endif;
+    endif;
+
+    -- request path: FIFO, spine register, credit return
+    credit_returning := credit_pulse;
+    credit_pulse := false;
+    if pop then PopFifo(); endif;
     if spine_valid then
       assert fifo_count < TILE_FIFO_DEPTH "tile input FIFO overflow";
       fifo[fifo_count] := spine;
@@ -711,7 +968,11 @@ invariant "last by sequence number wins"
 invariant "no accepted key lost"
   Finished() -> forall k: key_t do KeyKept(k) endforall;
 
-invariant "credit loops balanced"
+invariant "request credits balanced"
   ingress_credits + (spine_valid ? 1 : 0) + fifo_count + (credit_pulse ? 1 : 0) + (credit_spine ? 1 : 0) = TILE_FIFO_DEPTH;
+
+invariant "return credits balanced"
+  move_available + CreditsOut(KIND_MOVE) + top_move + (move_credit_pulse ? 1 : 0) = RET_CREDITS &
+  drain_available + CreditsOut(KIND_DRAIN) + top_drain + (drain_credit_pulse ? 1 : 0) = RET_CREDITS;
 
 liveness "every request completes" Finished();
