@@ -21,6 +21,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 09   mfm          place                 +190.7    0         +1.0       0              -              `09-top-first.rst`_
 10   mfm          place                 +328.8    0         +1.0       4              -              `10-spine-height.rst`_
 11   all levels   place                 +73.1     0         -4.5       8              -              `11-placed-levels.rst`_
+12   mfm_tile     sign-off pass         +124.3    0         +5.9       0         0    5,580          `12-tile-route-signoff.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -34,3 +35,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _09-top-first.rst: 09-top-first.rst
 .. _10-spine-height.rst: 10-spine-height.rst
 .. _11-placed-levels.rst: 11-placed-levels.rst
+.. _12-tile-route-signoff.rst: 12-tile-route-signoff.rst
