@@ -17,13 +17,14 @@ clocks_mfm_ingress := clk
 clocks_mfm := clk fclk
 equivalence_boxes_mfm := mfm_tile mfm_ingress
 
-# Partitions enter the top as views written from their placed layout: an
-# abstract and a timing view for each corner. The level scripts find them
-# under the build folder. The tile's are written from its finished layout,
-# since the top's tree is balanced against the latency that they give.
+# Partitions enter the top as views: an abstract and a timing view for each
+# corner. The level scripts find them under the build folder. They are
+# written from the finished layouts, since the top's tree is balanced
+# against the latency that they give.
 export FLOW_BUILD_ROOT = $(BUILD)
 VIEWS_SOURCE ?= place
 VIEWS_SOURCE_mfm_tile ?= final
+VIEWS_SOURCE_mfm_ingress ?= final
 views_source = $(or $(VIEWS_SOURCE_$(1)),$(VIEWS_SOURCE))
 view_corners := slow fast typical
 partitions_mfm := mfm_tile mfm_ingress
@@ -42,7 +43,7 @@ synth_inputs = $(rtl_sources) flow/common/platform.tcl $(call level_settings,$(1
 floorplan_inputs = $(BUILD)/$(1)/synth.v $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/$(1)/floorplan.tcl flow/common/sizing.tcl flow/common/scan_swap.tcl flow/stages/floorplan.tcl
 global_place_inputs = $(BUILD)/$(1)/floorplan.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
-  flow/common/scan_stitch.tcl flow/stages/global_place.tcl
+  flow/common/scan_stitch.tcl $(wildcard flow/$(1)/pin_order.tcl) flow/stages/global_place.tcl
 place_inputs = $(BUILD)/$(1)/global_place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/stages/place.tcl
 cts_inputs = $(BUILD)/$(1)/place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \

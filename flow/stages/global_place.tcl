@@ -9,8 +9,16 @@ global_placement -density $place_density -random_seed 1 -skip_io
 source flow/common/scan_stitch.tcl
 global_connect
 
-# timing-driven placement of the stitched design
-global_placement -density $place_density -random_seed 1 -skip_io -incremental -timing_driven
+# Timing-driven placement of the stitched design. A level that orders its
+# pins by the first placement fixes them, and this placement then runs
+# without -skip_io, which would also turn off its timing and routability
+# aims.
+if {[file exists flow/$design/pin_order.tcl]} {
+  source flow/$design/pin_order.tcl
+  global_placement -density $place_density -random_seed 1 -incremental -timing_driven
+} else {
+  global_placement -density $place_density -random_seed 1 -skip_io -incremental -timing_driven
+}
 
 # gate checks
 set folder $build_dir/reports

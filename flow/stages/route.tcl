@@ -57,8 +57,10 @@ if {$antenna_count > 0} {
 route_and_extract
 
 # A miss on the extracted wires is repaired on them, and the changed nets
-# are routed again.
-if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+# are routed again. Hold counts as missed below its margin: detailed routing
+# took an ingress scan path from the margin to 0 ps, and sign-off then read
+# -0.7 ps, so the margin is kept after routing too.
+if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < $hold_margin} {
   global_route -start_incremental
   repair_and_place
   global_route -end_incremental
