@@ -18,6 +18,7 @@ equiv_version := $(shell $(EQUIV) --version)
 synth_tool_inputs := tools/synth.tcl
 equiv_tool_inputs := tools/drop_output.py
 constraints_tool_inputs := tools/check_constraints.tcl
+layout_tool_inputs := tools/layout_settings.tcl
 
 # Liberty at the slow corner, for the reference and the equivalence job
 kit_lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -33,7 +34,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 
 # A layout stage reads the previous stage's output and writes its own
 # database, DEF and netlist; a gate check that fails stops it.
-layout_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/$(3) FLOW_THREADS=$(FLOW_THREADS) \
+layout_run = FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/$(3) FLOW_THREADS=$(FLOW_THREADS) \
   $(PNR) -exit flow/stages/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
   || { grep -E 'ERROR|Error|^gate ' $(BUILD)/$(1)/$(2).log | tail -30; exit 1; }
 
@@ -69,7 +70,7 @@ $(BUILD)/%/views.done: $(BUILD)/%/views.inputs
 	@mkdir -p $(BUILD)/$*/views
 	@grep -v '^set_driving_cell' constraints/$*.func.sdc > $(BUILD)/$*/views/$*.func.sdc
 	@for corner in $(view_corners); do \
-	  FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_INPUT=$(BUILD)/$*/$(call views_source,$*).odb FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_INPUT=$(BUILD)/$*/$(call views_source,$*).odb FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_CORNER=$$corner FLOW_SDC=$(BUILD)/$*/views/$*.func.sdc \
 	    $(PNR) -exit flow/stages/views.tcl > $(BUILD)/$*/views_$$corner.log 2>&1 \
 	    || { grep -E 'ERROR|Error' $(BUILD)/$*/views_$$corner.log | tail -30; exit 1; }; \

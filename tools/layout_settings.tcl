@@ -1,0 +1,9 @@
+# Layout tool settings behind the flow's own variables
+
+# The router's repair buffers nets that run into or over hardened blocks
+# against crosstalk, which no sign-off limit asks for. At the top it added
+# 6,365 buffers in the spine and overflowed global routing, so a level can
+# turn it off with noise_repair 0.
+if {[info exists noise_repair] && !$noise_repair} {
+  set_signoff_parts -noise_cures 0
+}
