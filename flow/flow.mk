@@ -37,7 +37,7 @@ rtl_ordered := rtl/mfm_pkg.sv $(filter-out rtl/mfm_pkg.sv,$(filter %_pkg.sv,$(rt
   $(filter-out %_pkg.sv,$(rtl_sources))
 
 # what each stage reads
-flow_common := flow/common/platform.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/checks.tcl
+flow_common := flow/common/platform.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/checks.tcl $(layout_tool_inputs)
 level_settings = flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
 synth_inputs = $(rtl_sources) flow/common/platform.tcl $(call level_settings,$(1)) $(synth_tool_inputs)
 floorplan_inputs = $(BUILD)/$(1)/synth.v $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
@@ -47,7 +47,7 @@ global_place_inputs = $(BUILD)/$(1)/floorplan.odb $(flow_common) $(call level_se
 place_inputs = $(BUILD)/$(1)/global_place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/stages/place.tcl
 cts_inputs = $(BUILD)/$(1)/place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
-  flow/$(1)/clock.tcl flow/stages/cts.tcl
+  flow/$(1)/clock.tcl flow/common/clock_insertion.tcl flow/stages/cts.tcl
 constraints_inputs = $(BUILD)/$(1)/global_place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/stages/constraints.tcl $(constraints_tool_inputs)
 route_inputs = $(BUILD)/$(1)/cts.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) flow/stages/route.tcl

@@ -51,3 +51,8 @@ set_dont_use $dont_use_cells
 if {[llength [$block getRows]]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# settings of the layout tool that the make rules name
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+  source $::env(FLOW_TOOL_SETTINGS)
+}

@@ -86,7 +86,8 @@ foreach inst [concat $ingress $tiles] {
 # everything and land on the partitions' M6 straps, and the M8 and M9 mesh
 # feeds them, with its M9 straps as the supply pins. The cut pitches keep
 # the M6 to M7 and M8 to M9 via arrays apart by the rules' spacing, which
-# the generated arrays miss.
+# the generated arrays miss. The M6 straps lie in line with the ingress's
+# own, whose east pins leave those tracks free.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -95,7 +96,7 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$ingress_bottom + 0.513}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0

@@ -47,3 +47,7 @@ set place_density 0.45
 set setup_margin 10
 set routing_adjustment 0.25
 set hold_margin 5
+
+# No sign-off limit asks for crosstalk repair, and on the nets over the
+# partitions it filled the spine with buffers.
+set noise_repair 0
