@@ -19,7 +19,8 @@ RTL_TOP := rtl/mfm_reset_sync.sv rtl/mfm_spine_stage.sv rtl/mfm_spine_register.s
   rtl/mfm_move_merge.sv rtl/mfm_drain_assembler.sv rtl/mfm_stream_slice.sv \
   rtl/mfm_gray_counter.sv rtl/mfm_stream_counters.sv rtl/mfm_regs.sv rtl/mfm.sv
 RTL_ALL := $(RTL_COMMON) $(RTL_TILE) $(RTL_INGRESS) $(RTL_TOP)
-SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+  tb/models/AO22x1_ASAP7_75t_L.sv
 
 .PHONY: all check unit latency function early vt-share selftest clean
 all: check

@@ -46,7 +46,8 @@ scan_partitions_mfm = $(foreach first,0 6 12 18,$(BUILD)/mfm_tile/reports/scan_c
 scan_netlists_mfm_tile = $(call check_netlist,mfm_tile)
 scan_netlists_mfm_ingress = $(call check_netlist,mfm_ingress)
 scan_netlists_mfm = $(call check_netlist,mfm_tile) $(call check_netlist,mfm_ingress) $(call check_netlist,mfm)
-scan_models := $(BUILD)/sim/cells.v $(SIM_MODELS)
+# The AND-OR cell that the RTL instantiates comes with the kit's models here.
+scan_models := $(BUILD)/sim/cells.v $(filter-out tb/models/AO22x1_ASAP7_75t_L.sv,$(SIM_MODELS))
 
 # the harness and the file list of a level's run, from its netlists
 define scan_files

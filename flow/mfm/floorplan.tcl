@@ -68,6 +68,10 @@ place_macro -macro_name [$south_west getName] -location [list $west_column $sout
 place_macro -macro_name [$south_east getName] -location [list $east_column $south_row] -orientation R0 -exact
 foreach inst [concat $ingress $tiles] { $inst setPlacementStatus FIRM }
 
+# The reset synchronizer's test bypass is a kit cell in the RTL, which
+# repair must not rebuild, or the raw reset may reach the logic again.
+set_dont_touch [get_cells u_reset_sync.u_bypass]
+
 # The top's cells go only into the spine, the east strip and the channels:
 # rows are cut under the partitions, and blockages keep a halo round them.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
