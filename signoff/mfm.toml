@@ -38,8 +38,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# The chip's grid joins each of the block's M9 straps every 43.2 um, the
+# feed points that the integration notes ask for.
 [power]
 workload = "test=workload"
+sources.VDD = [
+  ["M9", 8.28, 21.6], ["M9", 29.88, 21.6], ["M9", 51.48, 21.6], ["M9", 73.08, 21.6], ["M9", 94.68, 21.6], ["M9", 116.28, 21.6], ["M9", 137.88, 21.6], ["M9", 159.48, 21.6], ["M9", 181.08, 21.6], ["M9", 202.68, 21.6], ["M9", 224.28, 21.6], ["M9", 245.88, 21.6], ["M9", 267.48, 21.6], ["M9", 289.08, 21.6], ["M9", 310.68, 21.6], ["M9", 332.28, 21.6],
+  ["M9", 8.28, 64.8], ["M9", 29.88, 64.8], ["M9", 51.48, 64.8], ["M9", 73.08, 64.8], ["M9", 94.68, 64.8], ["M9", 116.28, 64.8], ["M9", 137.88, 64.8], ["M9", 159.48, 64.8], ["M9", 181.08, 64.8], ["M9", 202.68, 64.8], ["M9", 224.28, 64.8], ["M9", 245.88, 64.8], ["M9", 267.48, 64.8], ["M9", 289.08, 64.8], ["M9", 310.68, 64.8], ["M9", 332.28, 64.8],
+  ["M9", 8.28, 108.0], ["M9", 29.88, 108.0], ["M9", 51.48, 108.0], ["M9", 73.08, 108.0], ["M9", 94.68, 108.0], ["M9", 116.28, 108.0], ["M9", 137.88, 108.0], ["M9", 159.48, 108.0], ["M9", 181.08, 108.0], ["M9", 202.68, 108.0], ["M9", 224.28, 108.0], ["M9", 245.88, 108.0], ["M9", 267.48, 108.0], ["M9", 289.08, 108.0], ["M9", 310.68, 108.0], ["M9", 332.28, 108.0],
+  ["M9", 8.28, 151.2], ["M9", 29.88, 151.2], ["M9", 51.48, 151.2], ["M9", 73.08, 151.2], ["M9", 94.68, 151.2], ["M9", 116.28, 151.2], ["M9", 137.88, 151.2], ["M9", 159.48, 151.2], ["M9", 181.08, 151.2], ["M9", 202.68, 151.2], ["M9", 224.28, 151.2], ["M9", 245.88, 151.2], ["M9", 267.48, 151.2], ["M9", 289.08, 151.2], ["M9", 310.68, 151.2], ["M9", 332.28, 151.2],
+  ["M9", 8.28, 194.4], ["M9", 29.88, 194.4], ["M9", 51.48, 194.4], ["M9", 73.08, 194.4], ["M9", 94.68, 194.4], ["M9", 116.28, 194.4], ["M9", 137.88, 194.4], ["M9", 159.48, 194.4], ["M9", 181.08, 194.4], ["M9", 202.68, 194.4], ["M9", 224.28, 194.4], ["M9", 245.88, 194.4], ["M9", 267.48, 194.4], ["M9", 289.08, 194.4], ["M9", 310.68, 194.4], ["M9", 332.28, 194.4],
+]
+sources.VSS = [
+  ["M9", 5.08, 21.6], ["M9", 26.68, 21.6], ["M9", 48.28, 21.6], ["M9", 69.88, 21.6], ["M9", 91.48, 21.6], ["M9", 113.08, 21.6], ["M9", 134.68, 21.6], ["M9", 156.28, 21.6], ["M9", 177.88, 21.6], ["M9", 199.48, 21.6], ["M9", 221.08, 21.6], ["M9", 242.68, 21.6], ["M9", 264.28, 21.6], ["M9", 285.88, 21.6], ["M9", 307.48, 21.6], ["M9", 329.08, 21.6],
+  ["M9", 5.08, 64.8], ["M9", 26.68, 64.8], ["M9", 48.28, 64.8], ["M9", 69.88, 64.8], ["M9", 91.48, 64.8], ["M9", 113.08, 64.8], ["M9", 134.68, 64.8], ["M9", 156.28, 64.8], ["M9", 177.88, 64.8], ["M9", 199.48, 64.8], ["M9", 221.08, 64.8], ["M9", 242.68, 64.8], ["M9", 264.28, 64.8], ["M9", 285.88, 64.8], ["M9", 307.48, 64.8], ["M9", 329.08, 64.8],
+  ["M9", 5.08, 108.0], ["M9", 26.68, 108.0], ["M9", 48.28, 108.0], ["M9", 69.88, 108.0], ["M9", 91.48, 108.0], ["M9", 113.08, 108.0], ["M9", 134.68, 108.0], ["M9", 156.28, 108.0], ["M9", 177.88, 108.0], ["M9", 199.48, 108.0], ["M9", 221.08, 108.0], ["M9", 242.68, 108.0], ["M9", 264.28, 108.0], ["M9", 285.88, 108.0], ["M9", 307.48, 108.0], ["M9", 329.08, 108.0],
+  ["M9", 5.08, 151.2], ["M9", 26.68, 151.2], ["M9", 48.28, 151.2], ["M9", 69.88, 151.2], ["M9", 91.48, 151.2], ["M9", 113.08, 151.2], ["M9", 134.68, 151.2], ["M9", 156.28, 151.2], ["M9", 177.88, 151.2], ["M9", 199.48, 151.2], ["M9", 221.08, 151.2], ["M9", 242.68, 151.2], ["M9", 264.28, 151.2], ["M9", 285.88, 151.2], ["M9", 307.48, 151.2], ["M9", 329.08, 151.2],
+  ["M9", 5.08, 194.4], ["M9", 26.68, 194.4], ["M9", 48.28, 194.4], ["M9", 69.88, 194.4], ["M9", 91.48, 194.4], ["M9", 113.08, 194.4], ["M9", 134.68, 194.4], ["M9", 156.28, 194.4], ["M9", 177.88, 194.4], ["M9", 199.48, 194.4], ["M9", 221.08, 194.4], ["M9", 242.68, 194.4], ["M9", 264.28, 194.4], ["M9", 285.88, 194.4], ["M9", 307.48, 194.4], ["M9", 329.08, 194.4],
+]
 
 # the fabric reset is released on fclk, like the AHB master's own
 [[timing.port]]
@@ -53,3 +69,37 @@ name = ["scan_*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# crossings between the core and fabric clocks, and the core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_n", "u_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the core reset pin enters the two asynchronous stages of its synchronizer only"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_counters.u_maps.gray", "u_stream_counters.u_overflow_maps.gray", "u_stream_counters.u_pairs.gray"]
+reason = "MAPS, OVERFLOW_MAPS and PAIRS count on clk in Gray code, one bit a step, and each bit has its own two-stage synchronizer on fclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_hold"]
+reason = "STREAM_HOLD is a static control bit written on fclk and synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_rst_n"]
+reason = "the core's reset state is read as a status bit on fclk through a two-stage synchronizer"
+
+# AHB-Lite slave without wait states or errors
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every register access completes in one cycle with an OKAY response, so HREADYOUT is tied high and HRESP low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken when HTRANS is NONSEQ or SEQ, which HTRANS[1] alone decides; IDLE and BUSY are both ignored"
