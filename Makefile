@@ -103,6 +103,25 @@ selftest:
 	  echo "FAIL selftest: the floorplan check passed a bad DEF"; exit 1; fi
 	@echo "PASS selftest: both checks fail on their bad inputs"
 
+# Every level from a clean checkout to GDS and views, each level's whole
+# sign-off run, and the project's own checks on the signed-off netlists.
+# Every step runs; the target fails at the end if any failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-gds tile-views ingress-gds ingress-views top-gds
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_THREADS) \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
+	done; \
+	for target in scan-sim-tile scan-sim-ingress scan-sim-top xcheck xcheck-netlist flat-timing vt-share; do \
+	  $(MAKE) --no-print-directory $$target CHECK_SOURCE=signoff || { status=1; echo "FAIL $$target"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAIL"; exit 1; fi; \
+	echo "SIGNOFF TARGET PASS"
+
 function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
