@@ -15,11 +15,14 @@ include $(tests_mk_dir)../tools/checks.mk
 check_levels := mfm_tile mfm_ingress mfm
 SIGNOFF_OUT ?= $(BUILD)/signoff
 signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+# sign-off names its parasitics by the kit's corners
+signoff_corner_slow := SS
+signoff_corner_fast := FF
 signoff_found := $(wildcard $(foreach level,$(check_levels),$(call signoff_netlist,$(level))))
 CHECK_SOURCE ?= $(if $(filter $(words $(check_levels)),$(words $(signoff_found))),signoff,placed)
 ifeq ($(CHECK_SOURCE),signoff)
 check_netlist = $(call signoff_netlist,$(1))
-check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(signoff_corner_$(2)).spef
 check_clock_tree := 1
 else ifeq ($(CHECK_SOURCE),flow)
 check_netlist = $(BUILD)/$(1)/final.v

@@ -2,7 +2,8 @@
 # with its clock pin's arrival, a partition with its clock pin's arrival
 # plus the earliest and latest latency inside it, from the clock tree paths
 # of its timing view at that pin's slew. Derates are taken off, so that the
-# figures are the tree's own.
+# figures are the tree's own, and the caller reads the constraints again
+# afterwards. The caller also gives the parasitics.
 
 # A lookup table of a Liberty group, read at one index
 proc table_value {indices values at} {
@@ -35,13 +36,12 @@ proc view_tree_paths {lib_file pin_name} {
   list [split $indices ,] {*}$tables
 }
 
-proc insertion_faults {corner report_file {latency_limit 595} {skew_limit 100}} {
+proc insertion_faults {corner report_file {latency_limit 595} {skew_limit 100} {partition_limit 80}} {
   global block views_root
   set_timing_derate -early 1.0 -cell_delay
   set_timing_derate -late 1.0 -cell_delay
   set_timing_derate -early 1.0 -net_delay
   set_timing_derate -late 1.0 -net_delay
-  estimate_parasitics -placement
   set report [open $report_file w]
   set faults {}
   foreach clock [get_clocks *] {
@@ -66,6 +66,9 @@ proc insertion_faults {corner report_file {latency_limit 595} {skew_limit 100}} 
         set first [expr {$arrival + [table_value $indices $low $slew] / 0.95}]
         set last [expr {$arrival + [table_value $indices $high $slew] / 1.05}]
         puts $report [format "%-12s %-28s pin %6.1f  registers %6.1f .. %6.1f ps" $clock_name [$inst getName] $arrival $first $last]
+        if {$last - $first > $partition_limit} {
+          lappend faults [format "%s spreads over %.1f ps in %s" $clock_name [expr {$last - $first}] [$inst getName]]
+        }
       } else {
         set first $arrival
         set last $arrival

@@ -14,4 +14,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L
 # Insertion delay and skew over both levels. The derates that the check
 # takes off come back with the constraints, which the stage reads again.
 source flow/common/clock_insertion.tcl
+estimate_parasitics -placement
 gate clock_insertion [insertion_faults slow $build_dir/reports/cts_insertion.txt]
+
+# The check must find a fault in this tree against limits that no tree
+# meets (1 ps of insertion and of skew).
+if {![llength [insertion_faults slow $build_dir/reports/cts_insertion_selftest.txt 1 1 1]]} {
+  error "clock insertion: the check passed limits of 1 ps"
+}

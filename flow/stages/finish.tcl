@@ -39,6 +39,14 @@ report_clock_skew > $folder/final.skew
 report_clock_latency > $folder/final.latency
 stage_report final
 
+# insertion and skew over both levels on the extracted tree
+if {[llength $black_boxes]} {
+  source flow/common/clock_insertion.tcl
+  gate clock_insertion [insertion_faults slow $folder/final_insertion.txt]
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 # Static drop of each supply fed over all its top straps, a first look
 # beside sign-off's from its own feed points. The platform gives M8 and M9
 # no resistance, which stops the analysis where straps run there, so they
