@@ -45,6 +45,11 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+# The tester holds rst_n high while it shifts. Its clears reach only the
+# synchronizer's two asynchronous stages, which test mode bypasses, so their
+# release has no removal requirement.
+set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_reset_sync.stage1_n* u_reset_sync.stage2_n*}]
+
 set fabric [at_mean_arrival fclk]
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready frst_n scan_in[48]}]
 set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[48]}]
@@ -53,11 +58,13 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 4000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# Crossings keep their bound of one shift period in both directions.
+# Crossings. The Gray-coded counters, the stream hold level and the core
+# reset state cross through two-stage synchronizers, and paths into them are
+# bounded to one shift period.
 set_max_delay 10000 -from [get_clocks clk] -to [get_clocks fclk] -ignore_clock_latency
 # core to fabric: no hold check across unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
-# fabric to core: bounded like the other direction
+# The stream hold level crosses into the core within one shift period.
 set_max_delay 10000 -from [get_clocks fclk] -to [get_clocks clk] -ignore_clock_latency
 # fabric to core: no hold check across unrelated clocks
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]

@@ -196,8 +196,8 @@ Power
 
 The block's grid ends in an M8 and M9 mesh over the whole die. It drops onto the
 partitions' M6 straps. The M9 straps run north and south, 1.6 um wide, with a
-strap of each supply every 21.6 um (VDD at x = 8.28 + 21.6 k um, VSS at
-x = 5.08 + 21.6 k um). The chip's grid must join each strap at least every
+strap of each supply every 10.8 um (VDD at x = 8.28 + 10.8 k um, VSS at
+x = 5.08 + 10.8 k um). The chip's grid must join each strap at least every
 43.2 um along it. The top's drop is signed off with feed points at
 y = 21.6 + 43.2 k um on every strap. The static IR drop is at most 2% in the top and 1% in
 each partition, 3% in all. The SRAMs are taken as 3 mW for each of the eight

@@ -43,18 +43,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 8.28, 21.6], ["M9", 29.88, 21.6], ["M9", 51.48, 21.6], ["M9", 73.08, 21.6], ["M9", 94.68, 21.6], ["M9", 116.28, 21.6], ["M9", 137.88, 21.6], ["M9", 159.48, 21.6], ["M9", 181.08, 21.6], ["M9", 202.68, 21.6], ["M9", 224.28, 21.6], ["M9", 245.88, 21.6], ["M9", 267.48, 21.6], ["M9", 289.08, 21.6], ["M9", 310.68, 21.6], ["M9", 332.28, 21.6],
-  ["M9", 8.28, 64.8], ["M9", 29.88, 64.8], ["M9", 51.48, 64.8], ["M9", 73.08, 64.8], ["M9", 94.68, 64.8], ["M9", 116.28, 64.8], ["M9", 137.88, 64.8], ["M9", 159.48, 64.8], ["M9", 181.08, 64.8], ["M9", 202.68, 64.8], ["M9", 224.28, 64.8], ["M9", 245.88, 64.8], ["M9", 267.48, 64.8], ["M9", 289.08, 64.8], ["M9", 310.68, 64.8], ["M9", 332.28, 64.8],
-  ["M9", 8.28, 108.0], ["M9", 29.88, 108.0], ["M9", 51.48, 108.0], ["M9", 73.08, 108.0], ["M9", 94.68, 108.0], ["M9", 116.28, 108.0], ["M9", 137.88, 108.0], ["M9", 159.48, 108.0], ["M9", 181.08, 108.0], ["M9", 202.68, 108.0], ["M9", 224.28, 108.0], ["M9", 245.88, 108.0], ["M9", 267.48, 108.0], ["M9", 289.08, 108.0], ["M9", 310.68, 108.0], ["M9", 332.28, 108.0],
-  ["M9", 8.28, 151.2], ["M9", 29.88, 151.2], ["M9", 51.48, 151.2], ["M9", 73.08, 151.2], ["M9", 94.68, 151.2], ["M9", 116.28, 151.2], ["M9", 137.88, 151.2], ["M9", 159.48, 151.2], ["M9", 181.08, 151.2], ["M9", 202.68, 151.2], ["M9", 224.28, 151.2], ["M9", 245.88, 151.2], ["M9", 267.48, 151.2], ["M9", 289.08, 151.2], ["M9", 310.68, 151.2], ["M9", 332.28, 151.2],
-  ["M9", 8.28, 194.4], ["M9", 29.88, 194.4], ["M9", 51.48, 194.4], ["M9", 73.08, 194.4], ["M9", 94.68, 194.4], ["M9", 116.28, 194.4], ["M9", 137.88, 194.4], ["M9", 159.48, 194.4], ["M9", 181.08, 194.4], ["M9", 202.68, 194.4], ["M9", 224.28, 194.4], ["M9", 245.88, 194.4], ["M9", 267.48, 194.4], ["M9", 289.08, 194.4], ["M9", 310.68, 194.4], ["M9", 332.28, 194.4],
+  ["M9", 8.28, 21.6], ["M9", 19.08, 21.6], ["M9", 29.88, 21.6], ["M9", 40.68, 21.6], ["M9", 51.48, 21.6], ["M9", 62.28, 21.6], ["M9", 73.08, 21.6], ["M9", 83.88, 21.6], ["M9", 94.68, 21.6], ["M9", 105.48, 21.6], ["M9", 116.28, 21.6], ["M9", 127.08, 21.6], ["M9", 137.88, 21.6], ["M9", 148.68, 21.6], ["M9", 159.48, 21.6], ["M9", 170.28, 21.6], ["M9", 181.08, 21.6], ["M9", 191.88, 21.6], ["M9", 202.68, 21.6], ["M9", 213.48, 21.6], ["M9", 224.28, 21.6], ["M9", 235.08, 21.6], ["M9", 245.88, 21.6], ["M9", 256.68, 21.6], ["M9", 267.48, 21.6], ["M9", 278.28, 21.6], ["M9", 289.08, 21.6], ["M9", 299.88, 21.6], ["M9", 310.68, 21.6], ["M9", 321.48, 21.6], ["M9", 332.28, 21.6],
+  ["M9", 8.28, 64.8], ["M9", 19.08, 64.8], ["M9", 29.88, 64.8], ["M9", 40.68, 64.8], ["M9", 51.48, 64.8], ["M9", 62.28, 64.8], ["M9", 73.08, 64.8], ["M9", 83.88, 64.8], ["M9", 94.68, 64.8], ["M9", 105.48, 64.8], ["M9", 116.28, 64.8], ["M9", 127.08, 64.8], ["M9", 137.88, 64.8], ["M9", 148.68, 64.8], ["M9", 159.48, 64.8], ["M9", 170.28, 64.8], ["M9", 181.08, 64.8], ["M9", 191.88, 64.8], ["M9", 202.68, 64.8], ["M9", 213.48, 64.8], ["M9", 224.28, 64.8], ["M9", 235.08, 64.8], ["M9", 245.88, 64.8], ["M9", 256.68, 64.8], ["M9", 267.48, 64.8], ["M9", 278.28, 64.8], ["M9", 289.08, 64.8], ["M9", 299.88, 64.8], ["M9", 310.68, 64.8], ["M9", 321.48, 64.8], ["M9", 332.28, 64.8],
+  ["M9", 8.28, 108.0], ["M9", 19.08, 108.0], ["M9", 29.88, 108.0], ["M9", 40.68, 108.0], ["M9", 51.48, 108.0], ["M9", 62.28, 108.0], ["M9", 73.08, 108.0], ["M9", 83.88, 108.0], ["M9", 94.68, 108.0], ["M9", 105.48, 108.0], ["M9", 116.28, 108.0], ["M9", 127.08, 108.0], ["M9", 137.88, 108.0], ["M9", 148.68, 108.0], ["M9", 159.48, 108.0], ["M9", 170.28, 108.0], ["M9", 181.08, 108.0], ["M9", 191.88, 108.0], ["M9", 202.68, 108.0], ["M9", 213.48, 108.0], ["M9", 224.28, 108.0], ["M9", 235.08, 108.0], ["M9", 245.88, 108.0], ["M9", 256.68, 108.0], ["M9", 267.48, 108.0], ["M9", 278.28, 108.0], ["M9", 289.08, 108.0], ["M9", 299.88, 108.0], ["M9", 310.68, 108.0], ["M9", 321.48, 108.0], ["M9", 332.28, 108.0],
+  ["M9", 8.28, 151.2], ["M9", 19.08, 151.2], ["M9", 29.88, 151.2], ["M9", 40.68, 151.2], ["M9", 51.48, 151.2], ["M9", 62.28, 151.2], ["M9", 73.08, 151.2], ["M9", 83.88, 151.2], ["M9", 94.68, 151.2], ["M9", 105.48, 151.2], ["M9", 116.28, 151.2], ["M9", 127.08, 151.2], ["M9", 137.88, 151.2], ["M9", 148.68, 151.2], ["M9", 159.48, 151.2], ["M9", 170.28, 151.2], ["M9", 181.08, 151.2], ["M9", 191.88, 151.2], ["M9", 202.68, 151.2], ["M9", 213.48, 151.2], ["M9", 224.28, 151.2], ["M9", 235.08, 151.2], ["M9", 245.88, 151.2], ["M9", 256.68, 151.2], ["M9", 267.48, 151.2], ["M9", 278.28, 151.2], ["M9", 289.08, 151.2], ["M9", 299.88, 151.2], ["M9", 310.68, 151.2], ["M9", 321.48, 151.2], ["M9", 332.28, 151.2],
+  ["M9", 8.28, 194.4], ["M9", 19.08, 194.4], ["M9", 29.88, 194.4], ["M9", 40.68, 194.4], ["M9", 51.48, 194.4], ["M9", 62.28, 194.4], ["M9", 73.08, 194.4], ["M9", 83.88, 194.4], ["M9", 94.68, 194.4], ["M9", 105.48, 194.4], ["M9", 116.28, 194.4], ["M9", 127.08, 194.4], ["M9", 137.88, 194.4], ["M9", 148.68, 194.4], ["M9", 159.48, 194.4], ["M9", 170.28, 194.4], ["M9", 181.08, 194.4], ["M9", 191.88, 194.4], ["M9", 202.68, 194.4], ["M9", 213.48, 194.4], ["M9", 224.28, 194.4], ["M9", 235.08, 194.4], ["M9", 245.88, 194.4], ["M9", 256.68, 194.4], ["M9", 267.48, 194.4], ["M9", 278.28, 194.4], ["M9", 289.08, 194.4], ["M9", 299.88, 194.4], ["M9", 310.68, 194.4], ["M9", 321.48, 194.4], ["M9", 332.28, 194.4],
 ]
 sources.VSS = [
-  ["M9", 5.08, 21.6], ["M9", 26.68, 21.6], ["M9", 48.28, 21.6], ["M9", 69.88, 21.6], ["M9", 91.48, 21.6], ["M9", 113.08, 21.6], ["M9", 134.68, 21.6], ["M9", 156.28, 21.6], ["M9", 177.88, 21.6], ["M9", 199.48, 21.6], ["M9", 221.08, 21.6], ["M9", 242.68, 21.6], ["M9", 264.28, 21.6], ["M9", 285.88, 21.6], ["M9", 307.48, 21.6], ["M9", 329.08, 21.6],
-  ["M9", 5.08, 64.8], ["M9", 26.68, 64.8], ["M9", 48.28, 64.8], ["M9", 69.88, 64.8], ["M9", 91.48, 64.8], ["M9", 113.08, 64.8], ["M9", 134.68, 64.8], ["M9", 156.28, 64.8], ["M9", 177.88, 64.8], ["M9", 199.48, 64.8], ["M9", 221.08, 64.8], ["M9", 242.68, 64.8], ["M9", 264.28, 64.8], ["M9", 285.88, 64.8], ["M9", 307.48, 64.8], ["M9", 329.08, 64.8],
-  ["M9", 5.08, 108.0], ["M9", 26.68, 108.0], ["M9", 48.28, 108.0], ["M9", 69.88, 108.0], ["M9", 91.48, 108.0], ["M9", 113.08, 108.0], ["M9", 134.68, 108.0], ["M9", 156.28, 108.0], ["M9", 177.88, 108.0], ["M9", 199.48, 108.0], ["M9", 221.08, 108.0], ["M9", 242.68, 108.0], ["M9", 264.28, 108.0], ["M9", 285.88, 108.0], ["M9", 307.48, 108.0], ["M9", 329.08, 108.0],
-  ["M9", 5.08, 151.2], ["M9", 26.68, 151.2], ["M9", 48.28, 151.2], ["M9", 69.88, 151.2], ["M9", 91.48, 151.2], ["M9", 113.08, 151.2], ["M9", 134.68, 151.2], ["M9", 156.28, 151.2], ["M9", 177.88, 151.2], ["M9", 199.48, 151.2], ["M9", 221.08, 151.2], ["M9", 242.68, 151.2], ["M9", 264.28, 151.2], ["M9", 285.88, 151.2], ["M9", 307.48, 151.2], ["M9", 329.08, 151.2],
-  ["M9", 5.08, 194.4], ["M9", 26.68, 194.4], ["M9", 48.28, 194.4], ["M9", 69.88, 194.4], ["M9", 91.48, 194.4], ["M9", 113.08, 194.4], ["M9", 134.68, 194.4], ["M9", 156.28, 194.4], ["M9", 177.88, 194.4], ["M9", 199.48, 194.4], ["M9", 221.08, 194.4], ["M9", 242.68, 194.4], ["M9", 264.28, 194.4], ["M9", 285.88, 194.4], ["M9", 307.48, 194.4], ["M9", 329.08, 194.4],
+  ["M9", 5.08, 21.6], ["M9", 15.88, 21.6], ["M9", 26.68, 21.6], ["M9", 37.48, 21.6], ["M9", 48.28, 21.6], ["M9", 59.08, 21.6], ["M9", 69.88, 21.6], ["M9", 80.68, 21.6], ["M9", 91.48, 21.6], ["M9", 102.28, 21.6], ["M9", 113.08, 21.6], ["M9", 123.88, 21.6], ["M9", 134.68, 21.6], ["M9", 145.48, 21.6], ["M9", 156.28, 21.6], ["M9", 167.08, 21.6], ["M9", 177.88, 21.6], ["M9", 188.68, 21.6], ["M9", 199.48, 21.6], ["M9", 210.28, 21.6], ["M9", 221.08, 21.6], ["M9", 231.88, 21.6], ["M9", 242.68, 21.6], ["M9", 253.48, 21.6], ["M9", 264.28, 21.6], ["M9", 275.08, 21.6], ["M9", 285.88, 21.6], ["M9", 296.68, 21.6], ["M9", 307.48, 21.6], ["M9", 318.28, 21.6], ["M9", 329.08, 21.6],
+  ["M9", 5.08, 64.8], ["M9", 15.88, 64.8], ["M9", 26.68, 64.8], ["M9", 37.48, 64.8], ["M9", 48.28, 64.8], ["M9", 59.08, 64.8], ["M9", 69.88, 64.8], ["M9", 80.68, 64.8], ["M9", 91.48, 64.8], ["M9", 102.28, 64.8], ["M9", 113.08, 64.8], ["M9", 123.88, 64.8], ["M9", 134.68, 64.8], ["M9", 145.48, 64.8], ["M9", 156.28, 64.8], ["M9", 167.08, 64.8], ["M9", 177.88, 64.8], ["M9", 188.68, 64.8], ["M9", 199.48, 64.8], ["M9", 210.28, 64.8], ["M9", 221.08, 64.8], ["M9", 231.88, 64.8], ["M9", 242.68, 64.8], ["M9", 253.48, 64.8], ["M9", 264.28, 64.8], ["M9", 275.08, 64.8], ["M9", 285.88, 64.8], ["M9", 296.68, 64.8], ["M9", 307.48, 64.8], ["M9", 318.28, 64.8], ["M9", 329.08, 64.8],
+  ["M9", 5.08, 108.0], ["M9", 15.88, 108.0], ["M9", 26.68, 108.0], ["M9", 37.48, 108.0], ["M9", 48.28, 108.0], ["M9", 59.08, 108.0], ["M9", 69.88, 108.0], ["M9", 80.68, 108.0], ["M9", 91.48, 108.0], ["M9", 102.28, 108.0], ["M9", 113.08, 108.0], ["M9", 123.88, 108.0], ["M9", 134.68, 108.0], ["M9", 145.48, 108.0], ["M9", 156.28, 108.0], ["M9", 167.08, 108.0], ["M9", 177.88, 108.0], ["M9", 188.68, 108.0], ["M9", 199.48, 108.0], ["M9", 210.28, 108.0], ["M9", 221.08, 108.0], ["M9", 231.88, 108.0], ["M9", 242.68, 108.0], ["M9", 253.48, 108.0], ["M9", 264.28, 108.0], ["M9", 275.08, 108.0], ["M9", 285.88, 108.0], ["M9", 296.68, 108.0], ["M9", 307.48, 108.0], ["M9", 318.28, 108.0], ["M9", 329.08, 108.0],
+  ["M9", 5.08, 151.2], ["M9", 15.88, 151.2], ["M9", 26.68, 151.2], ["M9", 37.48, 151.2], ["M9", 48.28, 151.2], ["M9", 59.08, 151.2], ["M9", 69.88, 151.2], ["M9", 80.68, 151.2], ["M9", 91.48, 151.2], ["M9", 102.28, 151.2], ["M9", 113.08, 151.2], ["M9", 123.88, 151.2], ["M9", 134.68, 151.2], ["M9", 145.48, 151.2], ["M9", 156.28, 151.2], ["M9", 167.08, 151.2], ["M9", 177.88, 151.2], ["M9", 188.68, 151.2], ["M9", 199.48, 151.2], ["M9", 210.28, 151.2], ["M9", 221.08, 151.2], ["M9", 231.88, 151.2], ["M9", 242.68, 151.2], ["M9", 253.48, 151.2], ["M9", 264.28, 151.2], ["M9", 275.08, 151.2], ["M9", 285.88, 151.2], ["M9", 296.68, 151.2], ["M9", 307.48, 151.2], ["M9", 318.28, 151.2], ["M9", 329.08, 151.2],
+  ["M9", 5.08, 194.4], ["M9", 15.88, 194.4], ["M9", 26.68, 194.4], ["M9", 37.48, 194.4], ["M9", 48.28, 194.4], ["M9", 59.08, 194.4], ["M9", 69.88, 194.4], ["M9", 80.68, 194.4], ["M9", 91.48, 194.4], ["M9", 102.28, 194.4], ["M9", 113.08, 194.4], ["M9", 123.88, 194.4], ["M9", 134.68, 194.4], ["M9", 145.48, 194.4], ["M9", 156.28, 194.4], ["M9", 167.08, 194.4], ["M9", 177.88, 194.4], ["M9", 188.68, 194.4], ["M9", 199.48, 194.4], ["M9", 210.28, 194.4], ["M9", 221.08, 194.4], ["M9", 231.88, 194.4], ["M9", 242.68, 194.4], ["M9", 253.48, 194.4], ["M9", 264.28, 194.4], ["M9", 275.08, 194.4], ["M9", 285.88, 194.4], ["M9", 296.68, 194.4], ["M9", 307.48, 194.4], ["M9", 318.28, 194.4], ["M9", 329.08, 194.4],
 ]
 
 # the fabric reset is released on fclk, like the AHB master's own

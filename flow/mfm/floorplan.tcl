@@ -6,9 +6,9 @@
 #   spine: about 1,070 bus wires cross its busiest cut; with some 24 tracks
 #     per um left on M2, M4 and M6 beside the spine's own cells that needs
 #     45 um, and the strip's height gives 46.6
-#   width: 3:2 of the die height (222.8) = 334.1, less the ingress (59.6),
-#     two tile columns (2 x 117.9) and two channels (4.5, 4.3), leaves the
-#     east strip (27.6)
+#   width: 3:2 of the die height (222.8) = 334.1, less the port buffer
+#     column (4.3), the ingress (59.6), two tile columns (2 x 117.9) and two
+#     channels (4.5, 4.3), leaves the east strip (23.3)
 
 source flow/common/sizing.tcl
 
@@ -47,7 +47,8 @@ initialize_floorplan -site $site \
 source $tracks_script
 
 # partitions
-set ingress_right [expr {$core_margin + $ingress_width}]
+set ingress_left [expr {$core_margin + $port_strip}]
+set ingress_right [expr {$ingress_left + $ingress_width}]
 set west_column [snap_up [expr {$ingress_right + $partition_channel}] 0.432]
 set east_column [snap_up [expr {$west_column + $tile_width + $partition_channel}] 0.432]
 set south_row [snap_up $core_margin 0.048]
@@ -60,7 +61,7 @@ puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, east strip %.3f um, 
   $die_width $die_height $spine_height [expr {$core_right - $strip_left}] \
   [expr {$west_column - $ingress_right}] [expr {$east_column - $west_column - $tile_width}]]
 
-place_macro -macro_name [$ingress getName] -location [list $core_margin $ingress_bottom] -orientation R0 -exact
+place_macro -macro_name [$ingress getName] -location [list $ingress_left $ingress_bottom] -orientation R0 -exact
 lassign $tiles north_west north_east south_west south_east
 place_macro -macro_name [$north_west getName] -location [list $west_column $north_row] -orientation MX -exact
 place_macro -macro_name [$north_east getName] -location [list $east_column $north_row] -orientation MX -exact
@@ -92,6 +93,11 @@ foreach inst [concat $ingress $tiles] {
 # the M6 to M7 and M8 to M9 via arrays apart by the rules' spacing, which
 # the generated arrays miss. The M6 straps lie in line with the ingress's
 # own, whose east pins leave those tracks free.
+#
+# Each partition draws its current at the top through the M7 straps over
+# it. With M7 every 10.8 um and M8 and M9 every 21.6 um the drop at a tile
+# was 2.4%, against the top's 2%. M7 every 5.4 um alone gave 1.85%, and
+# M8 and M9 every 10.8 um alone 2.0%, so the top has both.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -101,9 +107,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$ingress_bottom + 0.513}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -40,6 +40,11 @@ foreach partition {mfm_tile mfm_ingress} {
 set aspect_ratio 1.5
 set core_margin 1.08
 set partition_channel 4.32
+
+# Every port needs a buffer of its own, and the lane and descriptor ports
+# face the ingress's west pins, so a column of port buffers lies between the
+# die's west edge and the ingress.
+set port_strip 4.32
 set partition_halo 0.5
 
 # placement

@@ -4,16 +4,7 @@ source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
 
-# electrical repair. A port wired straight to a partition's pin keeps its
-# bare wire: the partition registers it at its edge, and a port buffer
-# would only land in a channel away from both pins.
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set partition_pins 0
-  foreach pin [$net getITerms] { if {[[[$pin getInst] getMaster] isBlock]} { incr partition_pins } }
-  if {$partition_pins && $partition_pins == [llength [$net getITerms]]} { set_dont_touch [get_nets [$net getName]] }
-}
+# electrical repair
 buffer_ports
 estimate_parasitics -placement
 repair_design
