@@ -57,6 +57,16 @@ proc first_stage {inst} {
   return 0
 }
 
+# flops in groups by the net at their clock pins, which is a clock gate's
+# output before the tree is built
+proc gate_groups {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  concat {*}[dict values $groups]
+}
+
 # flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -89,6 +99,12 @@ dict for {source flops} $domains {
     set up [lsort -integer -index 2 [lrange $stripe $half end]]
     set order [lmap entry [concat $down $up] { lindex $entry 0 }]
     set bit [lindex $bits $chain]
+
+    # Flops behind one clock gate follow each other, groups in the order in
+    # which the path first meets them. Each gate's branch of the tree has
+    # its own depth, and a shift path between branches needed two hold
+    # cells on average.
+    set order [gate_groups $order]
 
     # A chain never ends on a synchronizer's first stage, whose output would
     # then also reach a scan port; the last other flop moves to the end.
