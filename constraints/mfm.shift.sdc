@@ -45,9 +45,9 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# The tester holds rst_n high while it shifts. Its clears reach only the
-# synchronizer's two asynchronous stages, which test mode bypasses, so their
-# release has no removal requirement.
+# Test mode passes rst_n to the core reset, which is timed as a synchronous
+# input. Its clears of the synchronizer's two asynchronous stages, which
+# test mode bypasses, have no removal requirement.
 set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_reset_sync.stage1_n* u_reset_sync.stage2_n*}]
 
 set fabric [at_mean_arrival fclk]

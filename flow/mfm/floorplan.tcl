@@ -69,9 +69,15 @@ place_macro -macro_name [$south_west getName] -location [list $west_column $sout
 place_macro -macro_name [$south_east getName] -location [list $east_column $south_row] -orientation R0 -exact
 foreach inst [concat $ingress $tiles] { $inst setPlacementStatus FIRM }
 
-# The reset synchronizer's test bypass is a kit cell in the RTL, which
-# repair must not rebuild, or the raw reset may reach the logic again.
-set_dont_touch [get_cells u_reset_sync.u_bypass]
+# In shift mode test mode passes rst_n through the bypass to top_rst_n, a
+# path that the functional mode's hold repair never sees, and it missed
+# hold by 7 ps at FF. A delay cell in front of the bypass, kept with it,
+# gives that path margin.
+unset_dont_use $hold_cells
+insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins u_reset_sync.u_bypass/A2] \
+  -buffer_name reset_bypass_delay -net_name reset_bypass_delay
+set_dont_use $hold_cells
+set_dont_touch [get_cells $kept_cells]
 
 # The top's cells go only into the spine, the east strip and the channels:
 # rows are cut under the partitions, and blockages keep a halo round them.

@@ -6,6 +6,11 @@ set clock_ports {clk fclk}
 # The partitions are hardened: the top sees their abstracts.
 set black_boxes {mfm_tile mfm_ingress}
 
+# The reset synchronizer's test bypass is a kit cell in the RTL, which
+# repair must not rebuild, or the raw reset may reach the logic again. The
+# floorplan puts a delay cell in front of it.
+set kept_cells {u_reset_sync.u_bypass reset_bypass_delay*}
+
 # cell flavours, LVT first; SLVT stays under the specification's 32%
 set cell_flavours {LVT}
 

@@ -4,8 +4,11 @@ source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
 
-# electrical repair
+# electrical repair. Kept cells are freed while the ports get their
+# buffers, which are not put on nets of untouchable cells.
+if {[info exists kept_cells]} { unset_dont_touch [get_cells $kept_cells] }
 buffer_ports
+if {[info exists kept_cells]} { set_dont_touch [get_cells $kept_cells] }
 estimate_parasitics -placement
 repair_design
 detailed_placement
