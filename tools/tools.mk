@@ -125,6 +125,15 @@ $(BUILD)/%/equivalence/passed: $(BUILD)/%/equivalence.inputs
 	@grep Verdict $(BUILD)/$*/equivalence/eqcheck.log | sed 's/.*Verdict/verdict/'
 	@touch $@
 
+# The four tools must be installed; a missing one fails the test command at
+# once.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM); do \
+	  command -v $$tool > /dev/null || { echo "FAIL tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "PASS tools-check: $(SYNTH) $(PNR) $(EQUIV) $(SIM)"
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
