@@ -73,7 +73,7 @@ include tests/tests.mk
 SIGNOFF := signoff
 LEVELS := mfm_tile mfm_ingress mfm
 SIGNOFF_THREADS ?= 12
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 define signoff_targets
 function-$(1):
@@ -127,6 +127,7 @@ early: $(addprefix early-,$(LEVELS))
 
 # The test command: what every landing must pass.
 check:
+	$(MAKE) tools-check
 	$(MAKE) unit latency
 	$(MAKE) function
 	$(MAKE) ci-flow
