@@ -76,7 +76,8 @@ synthesis, ASAP7 LVT at SS) and 12 SRAM macros. All cells are LVT.
      - core 57.5 x 218.2 um, a strip over the full height
    * - top, its own
      - about 14,900, 8,025 flops
-     - spine 46.6 um high, east strip 27.6 um wide, channels 4.3 and 4.5 um
+     - spine 46.6 um high, east strip 23.3 um wide, a 4.3 um column of port
+       buffers west of the ingress, channels 4.3 and 4.5 um
    * - ``mfm``
      - about 86,000
      - die 334.1 x 222.75 um (3:2)

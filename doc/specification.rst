@@ -768,6 +768,15 @@ first edge on which the core runs      6
 
 The release can take one edge more when the first stage resolves late.
 
+In ``test_mode`` the synchronizer's four stages are bypassed, so the local
+reset flops see the pin directly. The core takes its reset values on the
+second ``clk`` edge after ``rst_n`` falls and runs again from the second edge
+after it rises, and a pulse of one cycle is enough. The tester must hold
+``test_mode`` high for at least five edges after it releases ``rst_n``, or the
+synchronizer, which still follows the pin, resets the core a second time when
+``test_mode`` falls. Ports carry no traffic in ``test_mode``, because the SRAMs
+are disabled there.
+
 ``frst_n`` comes from the fabric already asserted and released on ``fclk``, in
 the same way as the AHB master's reset. The register block uses it directly,
 without a synchronizer. It leaves reset on the same edge as its master and takes
@@ -837,9 +846,14 @@ section Resets.
 Floorplan
 =========
 
-The die is a 3:2 rectangle, wider than tall. It was first estimated at
-330 x 220 um, and at placement it is 334.1 x 222.75 um. Figures at placement
-may still move until the top is routed.
+The die is a 3:2 rectangle, wider than tall, of 334.098 x 222.75 um. The plan
+estimated 330 x 220 um. The height is that of the ingress strip, which spans
+the two tile rows and the spine between them, the width is 3:2 of the height,
+and the top's east strip takes what is left. The built figures are measured at
+the floorplan stage of each level (``make tile-floorplan``, ``make
+ingress-floorplan`` and ``make top-floorplan``, the line starting
+``floorplan:`` in each log) and in the partitions' abstracts (``make
+tile-views`` and ``make ingress-views``). No later stage changes them.
 
 ::
 
@@ -857,11 +871,14 @@ may still move until the top is routed.
                                           m_axis_ on the east edge,
                                           ahb_ on the south edge below the strip
 
-The ingress runs the full height of the west side. Its bus ports and the clock
-sit on its east edge within the height of the spine, with the scan and test
-ports north of them. On its west edge the descriptor pins face the spine, lanes
-0 and 1 enter north of it and lanes 2 and 3 south of it, so that the shared
-logic takes the middle of the strip and the lanes its ends. The tiles stand in
+The ingress runs the full height of the west side, behind a 4.32 um column of
+the top's rows along the die's west edge. That column holds the port buffers of
+the lanes and descriptors, one for each port, between their pins on the die's
+edge and the ingress's west pins. The ingress's bus ports and its clock sit on its east
+edge within the height of the spine, with the scan and test ports north of
+them. On its west edge the descriptor pins face the spine, lanes 0 and 1
+enter north of it and lanes 2 and 3 south of it, so that the shared logic
+takes the middle of the strip and the lanes its ends. The tiles stand in
 two rows with their ports on the spine edge. The north row uses the same tile
 abstract mirrored about the x axis. The spine is top logic, not a plain
 channel, and carries all east-west buses. Over the partitions the top has only
@@ -882,33 +899,44 @@ Cell area
 We took an average cell of about 0.13 um\ :sup:`2` (estimate). About a fifth of
 the cells were taken as scan flops (``SDFHx1``, 0.36 um\ :sup:`2`) and the rest
 at about 0.07 um\ :sup:`2`, and 0.2 x 0.36 + 0.8 x 0.07 = 0.13. The macros are
-16.72 x 84.0 um (256 x 128, 1,404 um\ :sup:`2`) and 16.72 x 42.0 um (256 x 64,
-702 um\ :sup:`2`). Utilization counts standard cells and macros over the core
+16.72 x 84.0 um (256 x 128, 1,404.5 um\ :sup:`2`) and 16.72 x 42.0 um (256 x 64,
+702.2 um\ :sup:`2`). Utilization counts standard cells and macros over the core
 area, with the flops at their scan size.
 
-As built, the tile's cells take about 1,790 um\ :sup:`2` at their scan size,
-about 0.17 um\ :sup:`2` a cell, and the ingress's about 6,490 um\ :sup:`2`,
-about 0.23 um\ :sup:`2` a cell, because 44% of its cells are flops
-(measured, floorplan stage).
+The floorplan stage counts the cells of the synthesized netlist with every
+flop at the size of its scan twin, before the swap. The tile's 10,583 cells take
+1,787.1 um\ :sup:`2`, about 0.17 um\ :sup:`2` a cell, and the ingress's 28,674
+cells take 6,484.4 um\ :sup:`2`, about 0.23 um\ :sup:`2` a cell, because 44% of
+them are flops (``make tile-floorplan`` and ``make ingress-floorplan``).
 
 Tile outline
 ------------
 
+The tile's core holds its cells and SRAMs at 54% utilization. It would be 3:2,
+but the 84 um key SRAM needs more height than that, so the SRAM sets the height
+and the area sets the width.
+
 ========================================== ============================== ==============================
-item                                       estimate                       measured
+step                                       estimate                       as built
 ========================================== ============================== ==============================
-standard cells                             20,000 x 0.13 = 2,600          about 1,790 um\ :sup:`2`
+standard cells                             20,000 x 0.13 = 2,600          1,787.1 um\ :sup:`2`
                                            um\ :sup:`2`
-macros, 2 x 1,404 + 702                    3,511 um\ :sup:`2`             3,511 um\ :sup:`2`
-total                                      6,111 um\ :sup:`2`             about 5,300 um\ :sup:`2`
-core at 54% utilization                    11,317 um\ :sup:`2`            about 9,800 um\ :sup:`2`
+macros, 2 x 1,404.5 + 702.2                3,511.2 um\ :sup:`2`           3,511.2 um\ :sup:`2`
+total                                      6,111 um\ :sup:`2`             5,298.3 um\ :sup:`2`
+core at 54% utilization                    11,317 um\ :sup:`2`            9,811.7 um\ :sup:`2`
 ========================================== ============================== ==============================
 
-The height is set by the 84 um key SRAM with a little margin, which gives a core
-of 84.8 um and a die of about 87 um. The width is then 11,317 / 87 = 130 um in
-the estimate. As built the core is 115.8 x 84.8 um, which gives a die of about
-118 x 87 um. Along its width it holds the three macros (3 x 16.7 = 50 um) and
-the logic, with the pin channel behind the value SRAM.
+In the plan the SRAM with a little margin gave a core 84.8 um high and a die
+of about 87 um, and the width was taken as 11,317 / 87 = 130 um. As built, a
+3:2 core of 9,811.7 um\ :sup:`2` would be 80.9 um high (the square root of
+9,811.7 / 1.5), less than the key SRAM's 84.0 um and 0.6 um of clearance. The
+height is therefore 84.6 um, rounded up to an even number of 0.27 um rows,
+84.78 um. The width is 9,811.7 / 84.78 = 115.73 um,
+rounded up to the 0.432 um repeat of the sites and of the M3 and M5 pin tracks,
+115.776 um. With 1.08 um margins on each side the die is 117.936 x 86.94 um,
+the size in the tile's abstract. Along its width it holds the three macros
+(3 x 16.72 = 50.2 um) and the logic, with the pin channel behind the value
+SRAM.
 
 Ingress outline
 ---------------
@@ -920,11 +948,17 @@ queue bits (four queues of about 175 bits), or about 1,400 cells with their
 read multiplexers. At depth 6 the plan came to about 24,800 cells, and
 24,800 x 0.13 / 0.52 / 220 = 28 um.
 
-As built at depth 6 with the 24-entry rehash buffer, the ingress's 6,490
-um\ :sup:`2` of cells need 6,490 / 0.52 / 218.2 = 57 um. At placement its core
-is 57.5 x 218.2 um (die about 59.6 um wide), at 52 to 55% utilization. The
-strip is twice the planned width, because 44% of its cells are flops against
-the fifth that the plan's average assumed, and because the rehash buffer grew.
+The strip's height is two tile dies and the spine, 2 x 86.94 + 46.44 = 220.32
+um of die (see `Spine`_), which leaves a core of 218.16 um within its 1.08 um
+margins. The height is a setting of the ingress's layout, so a change of the
+tile's height or of the spine must be carried there by hand. At 52% the
+ingress's 6,484.4 um\ :sup:`2` of cells need 12,470.0 um\ :sup:`2` of core, and
+12,470.0 / 218.16 = 57.16 um, rounded up to 0.432 um, gives a core 57.456 um
+wide. The die is 59.616 x 220.32 um, the size in the ingress's abstract.
+
+The strip is twice the planned width, because 44% of its cells are flops
+against the fifth that the plan's average assumed, and because the rehash
+buffer grew.
 
 Spine
 -----
@@ -955,52 +989,97 @@ East and west the spine routes on M2, M4 and M6, whose pitches of 36, 48 and 64
 nm give about 64 tracks per um. We leave M2 to the spine's cells and count M4
 and M6 (36 tracks per um) at about 80%, which gives about 30 usable tracks per
 um. 1,200 wires then need 40 um, and the power straps and the register rows'
-pin access bring the spine to about 45 um (estimate). At placement the spine is
-46.6 um, the height that the ingress strip leaves between the tile rows.
+pin access bring the spine to about 45 um (estimate).
+
+The first placed top had a 44.5 um spine. The busiest of the cuts counted
+there carried 1,012 nets (run 09), and with new ingress views the global route
+overflowed by 46 tracks in the column where the east tiles' first pins meet the
+spine. The spine's usable capacity came out at about 24 tracks per um rather
+than 30 (run 10), so the ingress strip, and with it the spine, was made 2.16 um
+taller. The ingress's settings now allow 46.44 um for the spine, and the
+rounding in the top adds a little (see `Die`_).
 
 Die
 ---
 
-The height is two tile rows and the spine. The estimate was 87 + 45 + 87 = 219
-um, rounded to 220 um. At placement it is 222.75 um (die), and a 3:2 outline
-then gives 334.1 um of width.
+The height comes from the ingress strip. The ingress is placed 1.152 um above
+the die's edge, which is the 1.08 um margin rounded up to 0.192 um, the common
+repeat of the M4 and M6 tracks, so that its east pins stay on the top's tracks.
+Its north edge is then at 1.152 + 220.32 = 221.472 um. The core from the margin
+up to that edge is 220.392 um, rounded up to whole 0.27 um rows, 220.59 um, and
+the die is 220.59 + 2 x 1.08 = 222.75 um high.
+
+The tile rows stand on the edges of the core, on a 0.048 um grid. The south
+row starts at 1.104 um and ends at 1.104 + 86.94 = 88.044 um. The north row,
+mirrored, starts at 221.67 - 86.94 = 134.73 um, rounded down to 134.688 um. The
+spine between them is 134.688 - 88.044 = 46.644 um, 0.204 um more than the
+ingress's settings allow for, from the rounding.
+
+The width is 3:2 of the die's height, 1.5 x 222.75 = 334.125 um. Less the
+margins and rounded down to the 0.054 um site, the core is 331.938 um wide.
+Across the die, west to east:
 
 ================================ ============ ==================
-across the die, west to east     estimate     at placement
+across the die, west to east     estimate     as built
 ================================ ============ ==================
-margins                          none         2 x 1.1 um
-ingress                          28 um        59.6 um
-channel                          8 um         4.5 um
-tile column (u_tile0, u_tile2)   130 um       117.9 um
-channel                          8 um         4.3 um
-tile column (u_tile1, u_tile3)   130 um       117.9 um
-east strip                       26 um        27.6 um
-total                            330 um       334.1 um
+margin                           none         1.08 um
+port buffer column               none         4.32 um
+ingress                          28 um        59.616 um
+channel                          8 um         4.536 um
+tile column (u_tile0, u_tile2)   130 um       117.936 um
+channel                          8 um         4.32 um
+tile column (u_tile1, u_tile3)   130 um       117.936 um
+east strip                       26 um        23.274 um
+margin                           none         1.08 um
+total                            330 um       334.098 um
 ================================ ============ ==================
+
+The layout's settings ask for a 4.32 um port buffer column and 4.32 um
+channels, so the ingress starts at 1.08 + 4.32 = 5.4 um and ends at 65.016 um.
+The tile columns start on the 0.432 um repeat of their pin tracks, so the west
+channel is rounded up to 4.536 um and the other one stays at 4.32 um. The east
+strip is what is left, 333.018 - 309.744 = 23.274 um, and the floorplan stops
+if it is narrower than a channel. The top floorplan reports exactly these
+figures::
+
+  floorplan: die 334.098 x 222.750 um, spine 46.644 um, east strip 23.274 um, channels 4.536 and 4.320 um
+
+The port buffer column came with a buffer on every top-level port, and its 4.32
+um were taken from the east strip, which had been 27.594 um.
+
+The estimate was 87 + 45 + 87 = 219 um high, rounded to 220 um, and 3:2 of that
+is 330 um wide.
 
 Channels between partitions are plain and at most 12 um wide. The west channel
-also carries the clock trunk from the corner down to the spine. The top's
-logic was estimated at 10,000 x 0.13 = 1,300 um\ :sup:`2` against the 12,400
-um\ :sup:`2` of spine and 5,700 um\ :sup:`2` of east strip, and it came out at
-about 14,900 cells. The top is sized by its wires, not its cells.
+also carries the clock trunk from the corner down to the spine. The top's logic
+was estimated at 10,000 x 0.13 = 1,300 um\ :sup:`2`. As built, its own cells
+and taps take about 3,760 um\ :sup:`2` at the floorplan stage, the report's
+57,906 um\ :sup:`2` less the partitions' 54,148 um\ :sup:`2`. That is about a
+fifth of the 19,074 um\ :sup:`2` of core that the partitions leave (the spine
+alone is 46.644 x 240.192 = 11,204 um\ :sup:`2`, the east strip 23.274 x
+220.59 = 5,134 um\ :sup:`2` and the port buffer column 4.32 x 220.59 = 953
+um\ :sup:`2`). The top is sized by its wires, not its cells.
 
 Pins
 ----
 
 ======================= ====== ============================= =================================
-edge                    pins   length                        density
+edge                    pins   length, estimate and built    density, estimate and built
 ======================= ====== ============================= =================================
-ingress west            682    220 um                        3.1 per um
-ingress east, at spine  898    45 um                         20 per um on M4 and M6
+ingress west            682    220 um, 128 um                3.1 and 5.3 per um
+ingress east, at spine  898    45 um, 46.2 um                20 and 19.4 per um on M4 and M6
                                                              (36 tracks per um)
-tile, spine edge        365    130 um (estimate),            2.8 per um on M3 and M5
-                               116 um (measured)             (3.1 as built)
-die east (``m_axis_``)  322    220 um                        1.5 per um
-die south (``ahb_``)    86     26 um                         3.3 per um
+tile, spine edge        365    130 um, 56.6 um between the   2.8 and 6.4 per um on M3 and M5
+                               SRAMs
+die east (``m_axis_``)  322    220 um, 44.4 um at the        1.5 and 7.2 per um
+                               spine's height
+die south (``ahb_``)    86     26 um, 14.7 um                3.3 and 5.9 per um
 ======================= ====== ============================= =================================
 
-The ingress's east edge is the densest. Its pins take about every other track on
-M4 and M6 over the height of the spine.
+The built lengths are the spans of the pins in the partitions' abstracts and
+in the routed top (``make top-final``). The ingress's east edge is the densest.
+Its pins take about every other track on M4 and M6 over the height of the
+spine.
 
 
 Clocking
@@ -1043,8 +1122,11 @@ Power
 
 Partitions route signals on M2 to M6 and keep their grid to M6: M1 rails, M2
 follow-pins, and M5 and M6 straps that also reach the SRAMs' M4 pins. The top
-routes signals up to M7, and its M8 and M9 mesh drops onto the partitions' M6
-straps through M7 straps every 10.8 um.
+routes signals up to M7, and its M8 and M9 mesh, with a strap of each rail
+every 10.8 um, drops onto the partitions' M6 straps through M7 straps every
+5.4 um. The top first had M7 every 10.8 um and M8 and M9 every 21.6 um, which
+gave 2.4% of drop at a tile. Sign-off takes each partition's current at the
+top as one load, so the drop there is set by how many M7 straps land on it.
 
 Static IR drop is at most 3% on each rail. Since the drops of the two levels
 add, the limit is shared as 1% inside each partition and 2% in the top. The
@@ -1101,24 +1183,24 @@ Top-level ports
 ---------------
 
 The budgets of the top-level ports are those of *Dosso-MFM interface*. Inside
-the block they are split between the top's wires and the ingress. The lane and
-descriptor pins sit next to the ingress's west edge, and we give the top 50 ps
-of each.
+the block they are split between the top and the ingress. The lane and
+descriptor pins face the ingress's west edge across the port buffer column (see
+`Die`_), and we give the top 50 ps of each. The ingress takes the rest (see
+`Partition boundaries`_).
 
-================ ================= ================= ================ ==================
-port             external delay    top wires         ingress (in or   ingress external
-                                                     out of its flop) delay
-================ ================= ================= ================ ==================
-``laneN_*``      550 ps            50 ps             610 ps           600 ps
-``desc_*``       500 ps            50 ps             660 ps           550 ps
-================ ================= ================= ================ ==================
+================ ================= =================
+port             external delay    top's share
+================ ================= =================
+``laneN_*``      550 ps            50 ps
+``desc_*``       500 ps            50 ps
+================ ================= =================
 
-The inside share is 1,250 ps less the external delay and 40 ps of uncertainty.
-``m_axis_*`` is driven from the top's output slice and has 610 ps from its
-flops to the pins. The AHB ports have 2,500 - 1,100 - 75 = 1,325 ps in the
-register block. The scan ports are quiet in ``func`` and keep 40% of the period
-outside (500 ps on ``clk``, 1,000 ps on ``fclk``), and in ``shift`` every port
-has 40% of the 10 ns period (4 ns) outside.
+``m_axis_*`` is driven from the top's output slice and has
+1,250 - 600 - 40 = 610 ps from its flops to the pins. The AHB ports have
+2,500 - 1,100 - 75 = 1,325 ps in the register block. The scan ports are quiet in
+``func`` and keep 40% of the period outside (500 ps on ``clk``, 1,000 ps on
+``fclk``), and in ``shift`` every port has 40% of the 10 ns period (4 ns)
+outside.
 
 Partition boundaries
 --------------------
@@ -1129,26 +1211,113 @@ credits and ``drn_done`` on arrival, and a tile's request bus goes straight into
 its FIFO entries. A boundary path therefore runs from a flop in one level to a
 flop in the other, through one partition's port.
 
-The plan gave each partition 400 ps of the path and the top 710 ps. As
-constrained, every spine port of both partitions is given 500 ps outside in
-both directions, 40% of the period. An input leaves a spine register in the top
-(clock to output about 60 ps) and crosses up to half the spine on buffered wire
-(about 250 ps), so it is taken to arrive 500 ps after the mean clock edge. An
-output is needed 500 ps before the edge at the spine register, for the same
-wire and that register's setup. The partition then has 1,250 - 500 - 40 = 710
-ps inside.
+Every port delay in a partition's constraints counts from the mean clock
+arrival of the partition's own registers. Up to placement the clock is ideal
+and the mean is the clock edge itself. The clock tree stage reads the
+constraints again once the tree is built, and so do routing, finishing and the
+views, so that from then on each delay counts from the register whose clock
+arrives nearest the mean. After routing, that mean is 170.3 ps in the tile and
+239.1 ps in the ingress at SS (``make tile-final`` and ``make
+ingress-final``). The top's tree is balanced against these latencies, which the
+timing views carry.
 
-==================================================== =========== ===================
-ports                                                inside the  external delay in
-                                                     partition   its constraints
-==================================================== =========== ===================
-tile ``req_*``, ``ret_*``, ``res_*`` and credits     710 ps      500 ps
-ingress ``reqN_*``, ``resN_*``, ``mv_*``, ``drn_*``  710 ps      500 ps
-``rst_n`` of both partitions                         710 ps      500 ps
-==================================================== =========== ===================
+A spine input comes from a register in the top: a spine stage, a credit
+register of the return router, a register of the drain path or the core reset's
+last stage. We planned about 60 ps for its clock to output and about 250 ps for
+the buffered wire over up to half the spine, and gave it 500 ps outside, 40% of
+the period. The remaining 190 ps cover the offset between the top's clock and
+the partition's mean, at most 20 ps by the targets in `Clocking`_, and detours.
+An output is needed 500 ps before the edge at its spine register, for the same
+wire and that register's setup. The partition keeps 1,250 - 500 - 40 = 710 ps
+between its pin and its register either way. The plan had given each partition
+400 ps of the path and the top 710 ps.
 
-The skew between the levels is not in the partitions' constraints. It is
-covered when the top is timed with the partitions' timing views, and by flat
+The lanes and descriptors reach the ingress from the die's west pins through
+a port buffer each. Their ports in the ingress have 600 and 550 ps outside in
+both directions, the top's external delay and its 50 ps, and keep
+1,250 - 600 - 40 = 610 ps and 660 ps inside. The scan ends keep 500 ps in ``func``, where the
+chains are quiet. ``scan_en`` and ``test_mode`` are held, at 0 in ``func`` and
+at 1 in ``shift``, and have no delay. In ``shift`` every other port has 40% of
+the 10 ns period outside (4,000 ps), which leaves 5,960 ps inside. Every
+minimum delay is 0, the inputs are driven by a ``BUFx4_ASAP7_75t_L`` and the
+outputs load 4 fF. The sign-off configuration of each partition states the same
+budgets, in ns in ``func`` and as a share of the period in ``shift``.
+
+The tables give the maximum delay outside each partition. Their last column
+is measured in the routed top (``make top-final``) at SS with the partitions'
+timing views. For an input it is the time from the partition's mean clock edge
+to the latest bit of the group at the pin. For an output it is the time that
+the top needs between the pin and the next mean edge. The partition's mean edge
+in the top is the late clock arrival at its clock pin plus its own mean given
+above. Each figure compares with the ``func`` budget.
+
+``mfm_tile``:
+
+============================================= ====== ========= ========= ==========
+ports                                         dir.   ``func``  ``shift`` routed top
+============================================= ====== ========= ========= ==========
+request bus, ``req_*`` but ``req_credit``     in     500 ps    4,000 ps  371.5 ps
+``req_credit``                                out    500 ps    4,000 ps  215.3 ps
+return bus, ``ret_*`` but the two credits     out    500 ps    4,000 ps  178.5 ps
+``ret_drain_credit``, ``ret_move_credit``     in     500 ps    4,000 ps  238.4 ps
+result bus, ``res_*``                         out    500 ps    4,000 ps  202.9 ps
+``rst_n``                                     in     500 ps    4,000 ps  464.0 ps
+``scan_in``                                   in     500 ps    4,000 ps  614.7 ps
+``scan_out``                                  out    500 ps    4,000 ps  591.0 ps
+``scan_en``, ``test_mode``                    in     held at 0 held at 1
+============================================= ====== ========= ========= ==========
+
+``mfm_ingress``:
+
+============================================= ====== ========= ========= ==========
+ports                                         dir.   ``func``  ``shift`` routed top
+============================================= ====== ========= ========= ==========
+``laneN_valid``, ``laneN_data``               in     600 ps    4,000 ps  606.9 ps
+``laneN_ready``                               out    600 ps    4,000 ps  603.0 ps
+``desc_valid``, ``desc_data``                 in     550 ps    4,000 ps  556.2 ps
+``desc_ready``                                out    550 ps    4,000 ps  552.9 ps
+request buses, ``reqN_*`` but ``reqN_credit`` out    500 ps    4,000 ps  182.5 ps
+``reqN_credit``                               in     500 ps    4,000 ps  201.2 ps
+result buses, ``resN_*``                      in     500 ps    4,000 ps  229.3 ps
+move bus, ``mv_*``                            in     500 ps    4,000 ps  264.2 ps
+``drn_valid``, ``drn_ctx``, ``drn_overflow``  out    500 ps    4,000 ps  275.4 ps
+``drn_done``                                  in     500 ps    4,000 ps  348.4 ps
+``rst_n``                                     in     500 ps    4,000 ps  498.3 ps
+``scan_in``                                   in     500 ps    4,000 ps  737.4 ps
+``scan_out``                                  out    500 ps    4,000 ps  701.5 ps
+``scan_en``, ``test_mode``                    in     held at 0 held at 1
+============================================= ====== ========= ========= ==========
+
+Every spine group is within its 500 ps. The latest request bit, ``req_seq[2]``
+of ``u_tile3`` in the far column, leaves a spine register whose clock arrives
+16.6 ps after the tile's mean edge. Its clock to output is 123.0 ps, twice the
+planned 60 ps, and its buffered wire 231.9 ps, within the planned 250 ps. It
+arrives at 371.5 ps. The core reset comes closest to the budget, at 464.0 ps in
+a tile and 498.3 ps in the ingress, because one register drives it to all five
+partitions.
+
+The lanes and descriptors are 3 to 7 ps over their budgets in the assembled
+block. They use 53 to 57 ps of the top's 50 ps. The port buffer and its wires
+take 28 to 34 ps of that, and the offset between the top's registers, from
+whose mean the top's port delays count, and the ingress's registers takes 19
+to 26 ps. The 50 ps were set when these ports met the ingress on bare wires.
+
+The scan ends are over their budget as well. The top connects them to its own
+scan ports through a port buffer, and some through more buffers.
+Those ports keep 500 ps outside in ``func`` themselves, so the top's buffers,
+wires and clock offset come on top of those 500 ps. The chains are quiet in
+``func``.
+
+The top's own timing with the views still meets on these paths, with at least
++179.3 ps on the lanes and descriptors (``lane3_valid``) and +237.5 ps on the
+scan ends (``scan_in[3]`` of ``u_ingress``). How the budgets of the lanes, the
+descriptors and the scan ends are to be split between the two levels is open.
+
+Because each delay counts from the mean, a port register whose clock arrives
+far from the mean uses part of the budget. Sign-off holds every port
+register's clock within 62.5 ps of the mean in ``func``, and the tile's are
+within 5.7 ps (tile sign-off, run 12). The rest of the skew between the levels
+is covered when the top is timed with the partitions' timing views, and by flat
 timing of all levels with extracted parasitics.
 
 Timing at placement
