@@ -82,3 +82,18 @@ proc gate {name faults} {
   }
   puts "gate $name: clean"
 }
+
+# Electrical repair. Static timing gives a net that case analysis holds no
+# slew, so repair leaves scan_en's tree alone, while sign-off still judges
+# the slew at its SE pins. A level that sets held_ports has their case
+# analysis lifted while repair runs, and the constraints read again after.
+proc held_port_repair {} {
+  global held_ports sdc_file
+  if {![info exists held_ports]} {
+    repair_design
+    return
+  }
+  foreach port [get_ports $held_ports] { unset_case_analysis $port }
+  repair_design
+  read_sdc $sdc_file
+}

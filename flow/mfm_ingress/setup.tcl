@@ -37,3 +37,8 @@ set place_density 0.60
 set setup_margin 10
 set routing_adjustment 0.25
 set hold_margin 5
+
+# scan_en reaches every one of the strip's 12,800 flops and is held by case
+# analysis, so its tree gets electrical repair with that lifted. Without it
+# the SE pins of one lane reached 417 ps at SS, against the 320 ps limit.
+set held_ports {scan_en}

@@ -10,7 +10,7 @@ if {[info exists kept_cells]} { unset_dont_touch [get_cells $kept_cells] }
 buffer_ports
 if {[info exists kept_cells]} { set_dont_touch [get_cells $kept_cells] }
 estimate_parasitics -placement
-repair_design
+held_port_repair
 detailed_placement
 
 # setup repair

@@ -42,7 +42,8 @@ global_route -congestion_iterations 100 -congestion_report_file $folder/route_co
 # repair on the global routes, which are brought up to date after it
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+held_port_repair
+set_propagated_clock [all_clocks]
 repair_and_place
 global_route -end_incremental
 check_placement -report_file_name $folder/route_legality.txt
