@@ -22,6 +22,9 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 10   mfm          place                 +328.8    0         +1.0       4              -              `10-spine-height.rst`_
 11   all levels   place                 +73.1     0         -4.5       8              -              `11-placed-levels.rst`_
 12   mfm_tile     sign-off pass         +124.3    0         +5.9       0         0    5,580          `12-tile-route-signoff.rst`_
+13   mfm          route                 +209.2    0         +10.3      11        0    -              `13-top-route.rst`_
+14   all levels   sign-off pass         +40.7     0         +6.8       -         0    -              `14-signoff-every-level.rst`_
+15   flat         flat timing pass      +40.7     0         +6.8       -         -    -              `15-flat-timing.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -36,3 +39,6 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _10-spine-height.rst: 10-spine-height.rst
 .. _11-placed-levels.rst: 11-placed-levels.rst
 .. _12-tile-route-signoff.rst: 12-tile-route-signoff.rst
+.. _13-top-route.rst: 13-top-route.rst
+.. _14-signoff-every-level.rst: 14-signoff-every-level.rst
+.. _15-flat-timing.rst: 15-flat-timing.rst
