@@ -37,3 +37,10 @@ The same run also did:
 * The self-tests: a tile netlist with one scan link moved past two flops fails
   the shift (64 mismatches), and flat timing without one tile copy's
   parasitics fails (13,089 unannotated pins).
+
+The whole of ``make signoff`` then ran on a clean clone of commit e1507ae,
+from synthesis to GDS at every level, and ended in ``SIGNOFF TARGET PASS``
+after 40 minutes 34 seconds. The three whole runs gave SIGNOFF PASS with the
+record check passing against ``runs/signoff.csv`` (tile 28, ingress 27 and top
+30 checks passed), and the scan, four-state, flat timing and SLVT checks
+reproduced the figures above.
