@@ -9,6 +9,12 @@ ports but the register slave are on the core clock ``clk``. The register slave
 and its reset are on the fabric clock ``fclk``, which is asynchronous to
 ``clk``.
 
+This document covers two builds of the block. The base design compares
+sequence numbers as unsigned numbers. The sequence-wrap ECO design compares
+them modulo 2^16, so that they can wrap within a long message. The two differ
+only in the replace rule (`Replace rule`_), and everything else here holds for
+both.
+
 
 Ports
 =====
@@ -230,7 +236,7 @@ bits        field   meaning
 =========== ======= ==========================================================
 ``63:0``    key     key of the entry
 ``127:64``  value   value of the entry
-``143:128`` seq     sequence number in wire order
+``143:128`` seq     sequence number in wire order (`Replace rule`_)
 ``144``     ctx     message context, 0 or 1
 ``159:145`` tag     field tag
 =========== ======= ==========================================================
@@ -315,16 +321,62 @@ Map contents
 
 A map is streamed once it has ended and all its entries have been settled. It
 contains one pair for each key and tag that was sent in the map and stored, in
-no fixed order. The value of each pair is that of an entry of that key and tag
-with the largest sequence number (compared as unsigned numbers). If several
-entries share the largest number, the one that reached its bank first is kept
-and the choice among them is free.
+no fixed order. The value of each pair is that of the entry of that key and
+tag that the replace rule keeps.
 
 A map holds at most 384 pairs. If any key and tag of the map could not be
 stored, the overflow flag is set on all beats of that map. The map then holds
 384 pairs, or fewer when one of the four banks filled its 128 slots first.
 Which new keys are left out is free. When the flag is clear, each key and tag
 that was sent is present.
+
+Replace rule
+------------
+
+The block keeps one entry for each key and tag of a map. A later entry of the
+same key and tag replaces it when the later entry's sequence number is newer
+than the stored one, and is dropped otherwise. Entries taken on one lane reach
+their bank in the order in which the lane took them. Entries of different lanes
+can reach it in either order. What "newer" means depends on the build:
+
+=================== ===========================================================
+design              ``new_seq`` is newer than ``stored_seq`` when
+=================== ===========================================================
+base                ``new_seq > stored_seq``, both as unsigned numbers
+sequence-wrap ECO   ``new_seq - stored_seq``, taken modulo 2^16 as a signed
+                    16-bit number, is positive (1 to ``0x7FFF``)
+=================== ===========================================================
+
+In both builds an equal number is not newer, so the entry that reached the bank
+first stays. In the base design the map therefore holds the entry with the
+largest number, which is the one sent last only while the numbers of a message
+do not wrap.
+
+In the ECO design the numbers may count through ``0xFFFF`` to ``0x0000`` and on.
+The map holds the entry sent last in wire order as long as the numbers of each
+key and tag in a message span less than ``0x8000``, which a message of at most
+32,768 entries always meets. Two numbers exactly ``0x8000`` apart are not newer
+than each other either way, so the first to reach the bank stays, like equal
+numbers.
+
+The table shows what the drained map holds when two entries of one key and tag
+are sent on one lane in one message, first the one on the left.
+
+============= ============= ============================ ============================
+first entry   second entry  base design holds            sequence-wrap ECO holds
+============= ============= ============================ ============================
+``0xFFFF``    ``0x0001``    first (``0xFFFF``)           second (``0x0001``)
+``0x0001``    ``0xFFFF``    second (``0xFFFF``)          first (``0x0001``)
+``0x0000``    ``0x7FFF``    second (``0x7FFF``)          second (``0x7FFF``)
+``0x7FFF``    ``0x0000``    first (``0x7FFF``)           first (``0x7FFF``)
+``0x0000``    ``0x8000``    second (``0x8000``)          first (``0x0000``)
+``0x8000``    ``0x0000``    first (``0x8000``)           first (``0x8000``)
+``0x4000``    ``0x4000``    first                        first
+============= ============= ============================ ============================
+
+When the two entries come on different lanes, the outcome is the same except
+for equal numbers and, in the ECO design, numbers ``0x8000`` apart. For those
+the entry that reaches its bank first stays, and which one that is is free.
 
 
 Registers
@@ -431,9 +483,9 @@ bucket, context or resource, the outcome or that the order is free.
    * - case
      - outcome
    * - Two lanes carry the same key and tag with different sequence numbers.
-     - The entry with the larger sequence number stays, whichever arrives
-       first.
-   * - Two lanes carry the same key and tag with equal sequence numbers.
+     - The newer entry (`Replace rule`_) stays, whichever arrives first.
+   * - Two lanes carry the same key and tag with equal sequence numbers, or in
+       the ECO design with numbers ``0x8000`` apart.
      - The entry that reaches its bank first stays and the later one is kept
        out. Which one that is depends on arrival, and the order is free.
    * - A probe reaches a bucket whose write from an earlier insert is still
@@ -442,12 +494,12 @@ bucket, context or resource, the outcome or that the order is free.
        window. The second insert therefore sees the first one's result.
    * - A map grows, and an entry is moved while a new entry with the same key
        and tag is inserted.
-     - The larger sequence number stays, whichever is written first. With
-       equal sequence numbers the order is free.
+     - The newer entry stays, whichever is written first. Where neither is
+       newer the order is free.
    * - A map is near its limit, and two entries of a key and tag that is new to
        the map arrive close together.
      - One is added if the map has room, and the other is then tried against
-       it, so the larger sequence number stays. A key is dropped only when it
+       it, so the newer entry stays. A key is dropped only when it
        is new to a map that already holds 384 entries.
    * - A map ends, and entries or descriptors of the context's next map arrive.
      - They are held until the ended map has been streamed. The parser must not
@@ -528,7 +580,7 @@ code                value meaning
 ``OP_DRAIN``        3     read out a whole region
 ``OUT_ADDED``       0     written into a free slot
 ``OUT_REPLACED``    1     replaced an older entry of the same key and tag
-``OUT_KEPT``        2     the stored entry was newer or equal, nothing written
+``OUT_KEPT``        2     the new entry was not newer, nothing written
 ``OUT_DROPPED``     3     the probe came back to its home bucket, nothing written
 ``OUT_MISSED``      4     replace-only insert found no entry of its key and tag
 ``KIND_DRAIN``      0     return beat of a drain
