@@ -1384,3 +1384,82 @@ The layout flow checks each level's constraints, the equivalence of the placed
 netlist with the RTL, and the floorplan and scan chains. The scan shift test
 shifts through every chain of a stitched netlist, and a four-state run checks
 that every control output is known after reset.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check draws its mutants from the RTL of each level and runs
+each of them through this bench at the top. The draw is fixed. On commit
+0f0df77 the bench caught 26 of 30 at the tile (19 of 20 in control logic), 28
+of 30 at the ingress (20 of 20) and 29 of 30 at the top (20 of 20). We found no
+case for the eight survivors, because none of them changes a map, the order of
+maps or a register at the top's ports under the traffic that *Dosso-MFM
+interface* allows. The table gives our reasoning for each one. It comes from
+reading the RTL and is not a proof. A survivor that moves only the cycle in
+which a map leaves cannot be caught against this specification, since it
+fixes no drain latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 58
+
+   * - mutant
+     - change
+     - why no test at the ports sees it
+   * - tile 1
+     - Row 190 of the occupancy bitmap is cleared by a move-read of row 158
+       instead of its own (``mfm_tile_occupancy``, bit 5 of the row constant
+       in the clear compare).
+     - Row 190 is bucket 62 of context 1, region 0. Region 0 holds only 8 or
+       32 buckets, so its buckets 32 to 63 are never written, and their
+       occupancy stays 0 whether it is cleared or not.
+   * - tile 11
+     - The metadata SRAM's chip enable ignores ``test_mode``.
+     - It matters only for an SRAM access in ``test_mode``, and the ports
+       carry no traffic there. The bench's test-mode resets raise
+       ``test_mode`` a cycle before ``rst_n`` falls, and a row written in
+       those cycles is freed by the reset. A slot is read only while its
+       occupancy bit is set, and only a write of all three SRAMs sets it.
+   * - tile 20
+     - A drain request leaves the tile's FIFO while the drain sequencer is
+       still busy (``drain_busy`` stuck at 0 in ``dispatch_drain``).
+     - The ingress sends a drain request only when no ``drn_done`` is
+       outstanding. The previous map's ``tlast`` needs the ``done`` beat of
+       every tile, which comes after the sequencer's last row grant has ended
+       its busy state.
+   * - tile 27
+     - A decision-stage write to the row of a pending move-read is missed for
+       buckets 0 to 31 (bit 5 of ``move_row_next`` stuck at 1 in
+       ``move_sets``).
+     - A move-read reads the old region at 8, 16 or 32 buckets, and the
+       rehash engine starts only once no insert to that region is in flight.
+       During the rehash every insert goes to the new region, so no write
+       meets a pending move-read row, and buckets 32 to 63 of the old region
+       never occur.
+   * - tile 108 (control)
+     - The row data register beside the SRAMs loads in every valid read
+       stage, not only on a read or a forward (``r_read`` stuck at 1 in the
+       clock gate's enable).
+     - The extra loads come with fast-path adds, fast misses and rows without
+       an entry. Only the last of these uses the register, in a return beat
+       with ``has_entry`` clear, and neither the drain assembler nor the
+       rehash buffer takes the fields of such a beat.
+   * - ingress 4
+     - The final flag of rehash buffer slot 5 is never set.
+     - A missed entry stored in slot 5 after its map was sealed is probed once
+       more as replace-only instead of being dropped. A sealed map adds
+       nothing, so the probe misses again and the entry is dropped once it
+       lands in another slot. The map's pairs and overflow flag are as
+       before, and only the cycle in which it can drain moves.
+   * - ingress 16
+     - The rehash engine's done term no longer needs the engine to be active.
+     - The term is read only for a context in the move state, and a context
+       is in that state exactly while the engine is active for it, because
+       the engine's start and done set and clear both in the same cycle.
+   * - top 2
+     - Tile 1's drain sequencer does not mark the last row when it is below
+       bucket 19 (bit 19 of ``row_used`` stuck at 1 in ``first_only``).
+     - The sequencer then offers one more row, empty and with ``done``, so
+       tile 1's ``done`` beat comes one row grant later. The assembler skips
+       beats without an entry, so every map keeps its pairs and beats, and its
+       ``tlast`` beat leaves a few cycles later.
