@@ -125,6 +125,75 @@ $(BUILD)/%/equivalence/passed: $(BUILD)/%/equivalence.inputs
 	@grep Verdict $(BUILD)/$*/equivalence/eqcheck.log | sed 's/.*Verdict/verdict/'
 	@touch $@
 
+# Sequence-wrap ECO of the tile, in build/eco/mfm_tile. The stamps and the
+# short targets are in flow/eco.mk.
+eco_tile_build = $(BUILD)/eco/mfm_tile
+
+# The patched RTL goes through the same synthesis script, which reads rtl/,
+# flow/ and constraints/ from where it runs: a folder links the patched copy
+# beside the flow's own settings.
+$(BUILD)/eco/mfm_tile/synth.v: $(BUILD)/eco/mfm_tile/eco_synth.inputs
+	@echo "synthesis: mfm_tile ECO"
+	@rm -rf $(eco_tile_build)/root && mkdir -p $(eco_tile_build)/root
+	@ln -s $(abspath $(ECO_TREE))/rtl $(eco_tile_build)/root/rtl
+	@ln -s $(CURDIR)/flow $(eco_tile_build)/root/flow
+	@ln -s $(CURDIR)/constraints $(eco_tile_build)/root/constraints
+	@cd $(eco_tile_build)/root && $(SYNTH) $(CURDIR)/tools/synth.tcl mfm_tile $(abspath $(eco_tile_build)) $(FLOW_THREADS) \
+	  > ../synth.log 2>&1 || { tail -30 ../synth.log; exit 1; }
+
+# the ECO stage, from the signed-off database to the hand-off files
+$(BUILD)/eco/mfm_tile/final.odb $(BUILD)/eco/mfm_tile/final.def $(BUILD)/eco/mfm_tile/final.v \
+  $(BUILD)/eco/mfm_tile/final.spef &: $(BUILD)/eco/mfm_tile/eco.inputs
+	@echo "ECO: mfm_tile"
+	@FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=mfm_tile FLOW_BUILD=$(eco_tile_build) \
+	  FLOW_INPUT=$(BUILD)/mfm_tile/final.odb FLOW_THREADS=$(FLOW_THREADS) \
+	  $(PNR) -exit flow/mfm_tile/eco.tcl > $(eco_tile_build)/eco.log 2>&1 \
+	  || { grep -E 'ERROR|Error|^gate |^eco:' $(eco_tile_build)/eco.log | tail -30; exit 1; }
+
+# views of the ECO tile, as the base's: a session a corner, no driving cells
+$(BUILD)/eco/mfm_tile/views.done: $(BUILD)/eco/mfm_tile/eco_views.inputs
+	@echo "views: mfm_tile ECO"
+	@mkdir -p $(eco_tile_build)/views
+	@grep -v '^set_driving_cell' constraints/mfm_tile.func.sdc > $(eco_tile_build)/views/mfm_tile.func.sdc
+	@for corner in $(view_corners); do \
+	  FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=mfm_tile FLOW_BUILD=$(eco_tile_build) FLOW_INPUT=$(eco_tile_build)/final.odb \
+	  FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$$corner FLOW_SDC=$(eco_tile_build)/views/mfm_tile.func.sdc \
+	    $(PNR) -exit flow/stages/views.tcl > $(eco_tile_build)/views_$$corner.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(eco_tile_build)/views_$$corner.log | tail -30; exit 1; }; \
+	done
+	@touch $@
+
+# Equivalence of the routed ECO netlist with the patched RTL, set up as the
+# base's. The hints are the base synthesis's, whose registers the ECO keeps.
+$(BUILD)/eco/mfm_tile/equivalence/passed: $(BUILD)/eco/mfm_tile/eco_equivalence.inputs
+	@echo "equivalence: mfm_tile ECO"
+	@rm -rf $(eco_tile_build)/equivalence && mkdir -p $(eco_tile_build)/equivalence/in
+	@$(SYNTH) ref --top mfm_tile $(addprefix --lib ,$(kit_slow_libs)) \
+	  --remove-port scan_out --findings $(eco_tile_build)/equivalence/in/findings.txt \
+	  -o $(eco_tile_build)/equivalence/in/ref.v $(addprefix $(ECO_TREE)/,$(rtl_ordered)) > $(eco_tile_build)/equivalence/ref.log 2>&1 \
+	  || { tail -20 $(eco_tile_build)/equivalence/ref.log; exit 1; }
+	@$(PYTHON) tools/drop_output.py $(eco_tile_build)/final.v scan_out $(eco_tile_build)/equivalence/in/net.v
+	@cp -r $(BUILD)/mfm_tile/stages $(eco_tile_build)/equivalence/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'mfm_tile'"; \
+	   echo "verilog_design2_top: 'mfm_tile'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(kit_slow_libs)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma) ,$(strip $(clocks_mfm_tile)))]"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "threads: $(FLOW_THREADS)"; \
+	   echo "report_json: 'report.json'"; } > $(eco_tile_build)/equivalence/job.yaml
+	@cd $$(realpath $(eco_tile_build)/equivalence) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -5 eqcheck.log; exit 1; }
+	@grep Verdict $(eco_tile_build)/equivalence/eqcheck.log | sed 's/.*Verdict/verdict/'
+	@touch $@
+
 # The four tools must be installed; a missing one fails the test command at
 # once.
 .PHONY: tools-check
