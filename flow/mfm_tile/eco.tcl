@@ -1,0 +1,211 @@
+# Sequence-wrap ECO on the signed-off tile
+#
+# Each slot's replace compare becomes a serial-number compare by hand, on
+# the routed database. With the top bits equal, new is newer when its low 15
+# bits are greater, and with them different when they are smaller. The base
+# netlist already gives "low bits greater" from a ripple chain, so we keep
+# that chain, drop its top-bit terms, and invert its result when the top
+# bits differ and the low bits are not equal. Low-bit equality is a new
+# 15-bit compare beside the chain, off its critical path. Everything else
+# keeps its place and its wires.
+
+source flow/common/load.tcl
+source flow/common/reports.tcl
+source flow/common/checks.tcl
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set folder $build_dir/reports
+file mkdir $folder
+lassign [split $signal_layers -] bottom_layer top_layer
+set suffix _ASAP7_75t_L
+
+# sequence bits at the registers, inverted (the flops give QN)
+proc register_net {register} {
+  set inst [[ord::get_db_block] findInst "$register\$_DFF_P_"]
+  if {$inst eq "NULL"} { error "eco: register $register is missing from the base" }
+  return [[[$inst findITerm QN] getNet] getName]
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set new_inverted($bit) [register_net "d_request\[[expr {15 + $bit}]\]"]
+  foreach slot {0 1} {
+    set stored_inverted($slot,$bit) [register_net "d_meta_row\[[expr {32 * $slot + 15 + $bit}]\]"]
+  }
+}
+
+# The edits name cells and nets of the frozen netlist. Each one is checked
+# against the base first, so a rebuilt base that differs stops the ECO
+# instead of patching the wrong gates.
+proc pin_net {inst pin} {
+  set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+proc expect {inst master pins} {
+  global suffix
+  set found [[ord::get_db_block] findInst $inst]
+  if {$found eq "NULL"} { error "eco: base has no cell $inst" }
+  if {[[$found getMaster] getName] ne "$master$suffix"} {
+    error "eco: $inst is [[$found getMaster] getName], not $master$suffix"
+  }
+  dict for {pin net} $pins {
+    if {[pin_net $inst $pin] ne $net} { error "eco: $inst/$pin is on [pin_net $inst $pin], not $net" }
+  }
+}
+
+set touched_nets {}
+proc touch {args} {
+  global touched_nets
+  foreach net $args { if {$net ne "" && $net ni $touched_nets} { lappend touched_nets $net } }
+}
+proc add_gate {name master pins} {
+  global suffix
+  make_instance $name $master$suffix
+  dict for {pin net} $pins {
+    if {[get_nets -quiet $net] eq ""} { make_net $net }
+    connect_pin $net $name/$pin
+    touch $net
+  }
+}
+proc remove_gate {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} { touch [[$iterm getNet] getName] }
+  }
+  delete_instance $name
+}
+
+# the base's compare cells that change
+set new_bit_14 _03569_
+set new_bit_15 _03568_
+expect _11378_ INVx2 [list A $new_inverted(14) Y $new_bit_14]
+expect _11377_ INVx3 [list A $new_inverted(15) Y $new_bit_15]
+expect _11427_ AO221x1 [list A1 $stored_inverted(0,14) A2 $new_bit_14 B1 $new_bit_15 B2 $stored_inverted(0,15) C _03617_ Y _03618_]
+expect _11428_ OA211x2 [list A1 $stored_inverted(0,15) A2 $new_bit_15 B _03618_ C _03567_ Y _03619_]
+expect _11409_ AO221x1 [list A1 $stored_inverted(1,15) A2 $new_bit_15 B1 $stored_inverted(1,14) B2 $new_bit_14 C _03599_ Y _03600_]
+expect _11410_ OA21x2 [list A1 $stored_inverted(1,15) A2 $new_bit_15 B _03600_ Y _03601_]
+foreach net {_03618_ _03600_} {
+  if {[llength [[$block findNet $net] getITerms]] != 2} { error "eco: $net feeds more than its final stage" }
+}
+
+# fill comes out so that the new gates find room, and every other cell is
+# locked where it stands
+remove_fillers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+# One slot's new compare. The low bits' equality and the top bits'
+# sameness give "flip", and the last chain stage, without its top-bit term,
+# is XORed with it. Slot 0 ANDs the result with its hit in the same gate
+# that it replaces, so the caller passes that gate's other input.
+proc serial_compare {slot last_stage chain_net greater_net final_stage newer_net {hit_net ""}} {
+  global new_inverted stored_inverted new_bit_14
+  for {set bit 0} {$bit < 15} {incr bit} {
+    add_gate eco_seq_equal_${slot}_$bit XNOR2x1 [list A $new_inverted($bit) B $stored_inverted($slot,$bit) Y eco_seq_equal_${slot}_$bit]
+  }
+  foreach group {0 1 2} {
+    set pins {}
+    foreach pin {A B C D E} bit [lmap offset {0 1 2 3 4} { expr {5 * $group + $offset} }] {
+      lappend pins $pin eco_seq_equal_${slot}_$bit
+    }
+    add_gate eco_seq_equal_${slot}_group$group AND5x1 [concat $pins [list Y eco_seq_equal_${slot}_group$group]]
+  }
+  add_gate eco_seq_low_equal_$slot AND3x1 [list A eco_seq_equal_${slot}_group0 B eco_seq_equal_${slot}_group1 \
+    C eco_seq_equal_${slot}_group2 Y eco_seq_low_equal_$slot]
+  add_gate eco_seq_top_same_$slot XNOR2x1 [list A $new_inverted(15) B $stored_inverted($slot,15) Y eco_seq_top_same_$slot]
+  add_gate eco_seq_flip_$slot NOR2x1 [list A eco_seq_top_same_$slot B eco_seq_low_equal_$slot Y eco_seq_flip_$slot]
+
+  remove_gate $last_stage
+  add_gate eco_seq_greater_$slot AO21x1 [list A1 $stored_inverted($slot,14) A2 $new_bit_14 B $chain_net Y $greater_net]
+  remove_gate $final_stage
+  if {$hit_net eq ""} {
+    add_gate eco_seq_newer_$slot XOR2x2 [list A $greater_net B eco_seq_flip_$slot Y $newer_net]
+  } else {
+    add_gate eco_seq_newer_$slot XOR2x2 [list A $greater_net B eco_seq_flip_$slot Y eco_seq_newer_$slot]
+    add_gate eco_seq_hit_$slot AND2x2 [list A eco_seq_newer_$slot B $hit_net Y $newer_net]
+  }
+}
+serial_compare 0 _11427_ _03617_ _03618_ _11428_ _03619_ _03567_
+serial_compare 1 _11409_ _03599_ _03600_ _11410_ _03601_
+
+# New gates start at the middle of the pins they join, and the legalizer
+# moves them alone, since every base cell is locked.
+set added {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "NONE"} continue
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] eq $inst || [[$other getInst] getPlacementStatus] eq "NONE"} continue
+      set box [[$other getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  $inst setLocation [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+}
+global_connect
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+check_placement -report_file_name $folder/eco_legality.txt
+puts "eco: [llength $added] cells added, [llength $touched_nets] nets rerouted"
+
+# Wires of every net whose pins changed are taken up, and the router joins
+# them again from the updated guides.
+foreach name $touched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -output_drc $folder/eco_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# fill and final checks, as the finishing stage has them
+filler_placement $filler_cells
+global_connect
+check_placement -report_file_name $folder/final_legality.txt
+gate macros [macro_faults]
+gate supplies [supply_faults $folder]
+set antenna_count [check_antennas -report_file $folder/final_antenna.rpt]
+drt::check_drc -output_file $folder/final_drc.rpt
+puts "final: $antenna_count antenna violations"
+
+# Hand-off files go out ahead of extraction, which drops the router's metal
+# patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $build_dir/final.v
+write_sdc $build_dir/final.sdc
+
+# extracted timing, and the replace decision through the new gates
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_clock_skew > $folder/final.skew
+report_clock_latency > $folder/final.latency
+stage_report final
+file delete $folder/eco_decision.txt
+foreach slot {0 1} {
+  set last [lindex {eco_seq_hit_0/Y eco_seq_newer_1/Y} $slot]
+  report_checks -path_delay max -corner slow -through [get_pins $last] -to [get_pins u_*_sram.u_macro/we_in] \
+    -fields {slew cap fanout} -digits 1 >> $folder/eco_decision.txt
+  report_checks -path_delay max -corner slow -through [get_pins $last] -fields {slew cap fanout} -digits 1 >> $folder/eco_decision.txt
+  report_checks -path_delay max -corner slow -through [get_pins eco_seq_flip_$slot/Y] -digits 1 >> $folder/eco_decision.txt
+  report_checks -path_delay min -corner fast -through [get_pins $last] -digits 1 >> $folder/eco_decision.txt
+}
