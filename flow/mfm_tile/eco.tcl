@@ -108,29 +108,31 @@ foreach inst [$block getInsts] {
 # that it replaces, so the caller passes that gate's other input.
 proc serial_compare {slot last_stage chain_net greater_net final_stage newer_net {hit_net ""}} {
   global new_inverted stored_inverted new_bit_14
+  set name eco_seq
   for {set bit 0} {$bit < 15} {incr bit} {
-    add_gate eco_seq_equal_${slot}_$bit XNOR2x1 [list A $new_inverted($bit) B $stored_inverted($slot,$bit) Y eco_seq_equal_${slot}_$bit]
+    add_gate ${name}_equal_${slot}_$bit XNOR2x1 \
+      [list A $new_inverted($bit) B $stored_inverted($slot,$bit) Y ${name}_equal_${slot}_${bit}_out]
   }
   foreach group {0 1 2} {
     set pins {}
-    foreach pin {A B C D E} bit [lmap offset {0 1 2 3 4} { expr {5 * $group + $offset} }] {
-      lappend pins $pin eco_seq_equal_${slot}_$bit
+    foreach pin {A B C D E} offset {0 1 2 3 4} {
+      lappend pins $pin ${name}_equal_${slot}_[expr {5 * $group + $offset}]_out
     }
-    add_gate eco_seq_equal_${slot}_group$group AND5x1 [concat $pins [list Y eco_seq_equal_${slot}_group$group]]
+    add_gate ${name}_equal_${slot}_group$group AND5x1 [concat $pins Y ${name}_equal_${slot}_group${group}_out]
   }
-  add_gate eco_seq_low_equal_$slot AND3x1 [list A eco_seq_equal_${slot}_group0 B eco_seq_equal_${slot}_group1 \
-    C eco_seq_equal_${slot}_group2 Y eco_seq_low_equal_$slot]
-  add_gate eco_seq_top_same_$slot XNOR2x1 [list A $new_inverted(15) B $stored_inverted($slot,15) Y eco_seq_top_same_$slot]
-  add_gate eco_seq_flip_$slot NOR2x1 [list A eco_seq_top_same_$slot B eco_seq_low_equal_$slot Y eco_seq_flip_$slot]
+  add_gate ${name}_low_equal_$slot AND3x1 [list A ${name}_equal_${slot}_group0_out B ${name}_equal_${slot}_group1_out \
+    C ${name}_equal_${slot}_group2_out Y ${name}_low_equal_${slot}_out]
+  add_gate ${name}_top_same_$slot XNOR2x1 [list A $new_inverted(15) B $stored_inverted($slot,15) Y ${name}_top_same_${slot}_out]
+  add_gate ${name}_flip_$slot NOR2x1 [list A ${name}_top_same_${slot}_out B ${name}_low_equal_${slot}_out Y ${name}_flip_${slot}_out]
 
   remove_gate $last_stage
-  add_gate eco_seq_greater_$slot AO21x1 [list A1 $stored_inverted($slot,14) A2 $new_bit_14 B $chain_net Y $greater_net]
+  add_gate ${name}_greater_$slot AO21x1 [list A1 $stored_inverted($slot,14) A2 $new_bit_14 B $chain_net Y $greater_net]
   remove_gate $final_stage
   if {$hit_net eq ""} {
-    add_gate eco_seq_newer_$slot XOR2x2 [list A $greater_net B eco_seq_flip_$slot Y $newer_net]
+    add_gate ${name}_newer_$slot XOR2x2 [list A $greater_net B ${name}_flip_${slot}_out Y $newer_net]
   } else {
-    add_gate eco_seq_newer_$slot XOR2x2 [list A $greater_net B eco_seq_flip_$slot Y eco_seq_newer_$slot]
-    add_gate eco_seq_hit_$slot AND2x2 [list A eco_seq_newer_$slot B $hit_net Y $newer_net]
+    add_gate ${name}_newer_$slot XOR2x2 [list A $greater_net B ${name}_flip_${slot}_out Y ${name}_newer_${slot}_out]
+    add_gate ${name}_hit_$slot AND2x2 [list A ${name}_newer_${slot}_out B $hit_net Y $newer_net]
   }
 }
 serial_compare 0 _11427_ _03617_ _03618_ _11428_ _03619_ _03567_
