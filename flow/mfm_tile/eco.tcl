@@ -6,8 +6,8 @@
 # netlist already gives "low bits greater" from a ripple chain, so we keep
 # that chain, drop its top-bit terms, and invert its result when the top
 # bits differ and the low bits are not equal. Low-bit equality is a new
-# 15-bit compare beside the chain, off its critical path. Everything else
-# keeps its place and its wires.
+# 15-bit compare beside the chain, off its critical path. Every other cell
+# keeps its place.
 
 source flow/common/load.tcl
 source flow/common/reports.tcl
@@ -187,6 +187,7 @@ gate supplies [supply_faults $folder]
 set antenna_count [check_antennas -report_file $folder/final_antenna.rpt]
 drt::check_drc -output_file $folder/final_drc.rpt
 puts "final: $antenna_count antenna violations"
+gate routing [expr {[file size $folder/final_drc.rpt] ? [list "router violations in $folder/final_drc.rpt"] : {}}]
 
 # Hand-off files go out ahead of extraction, which drops the router's metal
 # patches.
@@ -202,6 +203,10 @@ read_spef $build_dir/final.spef
 report_clock_skew > $folder/final.skew
 report_clock_latency > $folder/final.latency
 stage_report final
+set faults {}
+if {[worst_slack -max -corner slow] < 0} { lappend faults "setup misses at the slow corner" }
+if {[worst_slack -min -corner fast] < 0} { lappend faults "hold misses at the fast corner" }
+gate slack $faults
 file delete $folder/eco_decision.txt
 foreach slot {0 1} {
   set last [lindex {eco_seq_hit_0/Y eco_seq_newer_1/Y} $slot]
