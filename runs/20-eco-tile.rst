@@ -120,6 +120,16 @@ that register path is now the tile's worst (``head_slots[0]``, +38.0 ps). The
 equality side reaches the XOR at 471 ps, 200 ps ahead of the chain. Paths
 into the SRAMs rest on their typical-only views and are estimates.
 
+Views
+-----
+
+``make eco-tile`` writes the GDS and the views as the base does, a session a
+corner from the constraints without driving cells. The abstract LEF is
+identical to the base's. In the slow and fast timing views every value lies
+within 0.5 ps of the base's, so the port budgets hold, except the tile's
+minimum period, which follows the new worst path (1,146 to 1,212 ps slow, 636
+to 672 ps fast), and the area (+6.7 um2).
+
 Equivalence
 -----------
 
