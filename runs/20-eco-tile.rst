@@ -60,21 +60,20 @@ Cell counts
 ``make eco-compare`` (``flow/eco_compare.py`` on the base and ECO DEFs) and
 the sign-off ``frozen`` check agree:
 
-=====================  =========  ===============================================
-change                 cells      which
-=====================  =========  ===============================================
-added                  47         ``eco_seq_*``: 30 XNOR2x1, 6 AND5x1, 2 AND3x1,
-                                  2 NOR2x1, 2 AO21x1, 2 XOR2x2, 1 AND2x2,
-                                  2 XNOR2x1 for the top bits
-removed                4          ``_11409_``, ``_11410_``, ``_11427_``, ``_11428_``
+=====================  ===========  ===============================================
+change                 cells        which
+=====================  ===========  ===============================================
+added                  47           ``eco_seq_*``: 32 XNOR2x1, 6 AND5x1, 2 AND3x1,
+                                    2 NOR2x1, 2 AO21x1, 2 XOR2x2, 1 AND2x2
+removed                4            ``_11409_``, ``_11410_``, ``_11427_``, ``_11428_``
 resized                0
 moved                  0
-total against limit    51         limit 213 (2% of the base's 10,687 logic cells)
-fill cells             36 added,  not counted; fill is placed again around the
-                       54 removed new cells
-nets rerouted          116        sign-off figure (100 nets had their wires taken
-                                  up by the script, the router moved 16 more)
-=====================  =========  ===============================================
+total against limit    51           limit 213 (2% of the base's 10,687 logic cells)
+fill cells             36 added,    not counted, since fill is placed again around
+                       54 removed   the new cells
+nets rerouted          116          sign-off figure (the script took up the wires of
+                                    100 nets, the router moved 16 more)
+=====================  ===========  ===============================================
 
 The limit counts the base DEF's standard cells without fill, decap, taps,
 buffers and delay cells (10,687, near the sign-off figure of 10,575 logic
