@@ -213,3 +213,23 @@ in the run table.
      - Flow check: scan stitching at global placement fails a level whose
        chains would exceed 1,000 flops (run 06), the floorplan check of chain
        lengths, and the scan shift test through every chain.
+   * - C4
+     - The routed top carries 1,724 hold delay cells. They pad short
+       register-to-register transfers in the spine: the
+       partitions' outputs into the spine registers (545), the assembler's
+       beats into the stream slice (424) and the return FIFO entries (402 on
+       scan inputs, 95 on data). Launch and capture share the clock tree only
+       down to about 100 ps at FF, so the derates add about 10 ps of skew, and
+       a drain FIFO entry is clocked 10 ps after the register that feeds it.
+       The repair also pads ends that already meet its 5 ps margin. On global
+       routes 32 ends missed it, and 1,181 cells went in.
+     - low
+     - Open. The tree builder's settings, and clock gates copied next to
+       their registers, moved the count between 1,576 and 2,125 without a
+       reliable gain, so the top's tree is unchanged. Run 14's tree with a
+       repair that pads only the ends that miss the margin finished with 402
+       cells, and sign-off read +4.2 ps of hold on it. That repair belongs to
+       the tree and routing stages, which the partitions share.
+     - Run 18: cells by endpoint and stage, the bound with ideal clocks, the
+       tree trials to the finished layout, and sign-off's slack and
+       electrical checks on the repair without padding.
