@@ -137,15 +137,17 @@ Outcome
 
 No tree change cut the count reliably. Layouts that differ only in how the
 copies are grouped, or in a few buffers on ``scan_en``, range from 1,576 to
-2,125 cells, and run 14's tree lies in that range. The top's clock scripts
-stay as they were.
+2,125 cells, and run 14's tree lies in that range. Even the best of them is no
+saving, since its 349 gate copies outweigh the 148 cells that it spares (cell
+area 58,445 um2 against 58,332) and add a latch that switches every cycle
+for each copy. The top's clock scripts stay as they were.
 
 The last row takes run 14's tree and stops the repair from padding ends that
 already meet the margin (``-hold_missed_only`` in the tree and routing
 stages' hold repair, tried on copies of those stage scripts). Detailed
 routing then left 164 ends under the margin, which the routing stage's second
-repair closed with 169 cells. Sign-off's slack and electrical checks pass on
-that layout::
+repair closed with 169 cells, and the cell area fell to 58,254 um2.
+Sign-off's slack and electrical checks pass on that layout::
 
   PASS  electrical   13 of 13 items passed, 62 s
   PASS  slack        42 of 42 items passed, 62 s
