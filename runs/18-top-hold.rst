@@ -139,8 +139,8 @@ No tree change cut the count reliably. Layouts that differ only in how the
 copies are grouped, or in a few buffers on ``scan_en``, range from 1,576 to
 2,125 cells, and run 14's tree lies in that range. Even the best of them is no
 saving, since its 349 gate copies outweigh the 148 cells that it spares (cell
-area 58,445 um2 against 58,332) and add a latch that switches every cycle
-for each copy. The top's clock scripts stay as they were.
+area 58,445 um2 against 58,332), and each copy adds a clocked latch to the
+tree's load. The top's clock scripts stay as they were.
 
 The last row takes run 14's tree and stops the repair from padding ends that
 already meet the margin (``-hold_missed_only`` in the tree and routing
