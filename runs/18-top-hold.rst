@@ -24,9 +24,9 @@ other registers and logic inputs                73          138      211
 ==============================================  ==========  =======  =====
 
 A cell counts for the stage whose repair put it in or turned a buffer into
-it. The FIFO entries take about 500 of the cells, fewer than we had assumed. The
-two largest groups are the partitions' outputs into the spine registers and
-the assembler's beats into the stream slice.
+it. The FIFO entries take about 500 of the cells, fewer than we had assumed.
+The two largest groups are the partitions' outputs into the spine registers
+and the assembler's beats into the stream slice.
 
 Why they are there
 ------------------
