@@ -53,6 +53,7 @@ if {[llength [$block getRows]]} {
 }
 
 # settings of the layout tool that the make rules name
+set hold_repair_options {}
 if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
   source $::env(FLOW_TOOL_SETTINGS)
 }

@@ -58,6 +58,12 @@ set setup_margin 10
 set routing_adjustment 0.25
 set hold_margin 5
 
+# Hold repair pads only the ends that miss the margin. Launch and capture
+# share little of the top's tree, so the derates take about 10 ps from every
+# transfer, and padding ends that already met the margin added about 1,300
+# delay cells.
+set hold_padding 0
+
 # No sign-off limit asks for crosstalk repair, and on the nets over the
 # partitions it filled the spine with buffers.
 set noise_repair 0

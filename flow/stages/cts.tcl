@@ -16,7 +16,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 # hold repair may use the delay cells
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_connect
 check_placement -report_file_name $build_dir/reports/cts_legality.txt

@@ -12,10 +12,10 @@ lassign [split $signal_layers -] bottom_layer top_layer
 
 # setup and hold repair, hold with the delay cells, then legal placement
 proc repair_and_place {} {
-  global setup_margin hold_margin hold_cells
+  global setup_margin hold_margin hold_cells hold_repair_options
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   set_dont_use $hold_cells
   detailed_placement
   global_connect
