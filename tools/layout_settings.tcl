@@ -7,3 +7,10 @@
 if {[info exists noise_repair] && !$noise_repair} {
   set_signoff_parts -noise_cures 0
 }
+
+# Hold repair by default also pads ends that meet the margin narrowly. A
+# level sets hold_padding 0 to repair only the ends that miss it.
+set hold_repair_options {}
+if {[info exists hold_padding] && !$hold_padding} {
+  set hold_repair_options {-hold_missed_only}
+}
