@@ -1,4 +1,4 @@
-// SRAM port occupancy of the two planned workloads, from the model alone
+// SRAM port occupancy of the planned workloads, from the model alone
 module mfm_model_report;
   import mfm_pkg::*;
   import mfm_model_pkg::*;
@@ -7,6 +7,8 @@ module mfm_model_report;
   localparam int WORKLOAD_ENTRIES = 1536;
   localparam int WORKLOAD_POOL = 320;
   localparam int DISTINCT_ENTRIES = 384;
+  localparam int NEAR_LIMIT_ENTRIES = 2400;
+  localparam int NEAR_LIMIT_POOL = 383;
 
   typedef struct {
     real    mean;
@@ -15,11 +17,9 @@ module mfm_model_report;
     real    busiest_message_max;
     int     over_85;
     int     over_90;
+    int     over_100;
     real    requests_busiest;
-    longint reads;
-    longint writes;
-    longint moves;
-    longint drains;
+    longint kinds[ACCESS_KINDS];
     longint entries;
   } summary_t;
 
@@ -29,7 +29,8 @@ module mfm_model_report;
 
   // Runs messages on alternating contexts through the port model. A pool of
   // zero draws every entry as a new key.
-  function automatic summary_t run_workload(input int entries, input int pool_size, input int seed);
+  function automatic summary_t run_workload(input int entries, input int pool_size, input int seed,
+                                            input probe_order_t order = PROBE_LINEAR, input int fingerprint_bits = 0);
     port_model   model;
     map_expect   expected;
     summary_t    result;
@@ -46,17 +47,19 @@ module mfm_model_report;
     int          ctx;
 
     model = new();
+    model.probe_order = order;
+    model.fingerprint_bits = fingerprint_bits;
     void'($urandom(seed));
     result.mean = 0.0;
     result.busiest_message_mean = 0.0;
     result.busiest_message_max = 0.0;
     result.over_85 = 0;
     result.over_90 = 0;
+    result.over_100 = 0;
     result.requests_busiest = 0.0;
-    result.reads = 0;
-    result.writes = 0;
-    result.moves = 0;
-    result.drains = 0;
+    foreach (result.kinds[kind]) begin
+      result.kinds[kind] = 0;
+    end
     result.entries = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
       tile_total[bank] = 0;
@@ -103,10 +106,9 @@ module mfm_model_report;
         end
         tile_total[bank] += model.accesses(bank);
         tile_requests[bank] += model.requests[bank];
-        result.reads += model.probe_reads[bank];
-        result.writes += model.probe_writes[bank];
-        result.moves += model.move_reads[bank] + model.move_probe_reads[bank] + model.move_writes[bank];
-        result.drains += model.drain_reads[bank];
+        for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+          result.kinds[kind] += model.access[bank][kind];
+        end
       end
       result.entries += longint'(entries);
       result.busiest_message_mean += busiest / real'(MESSAGES);
@@ -118,6 +120,9 @@ module mfm_model_report;
       end
       if (busiest > 0.90) begin
         result.over_90++;
+      end
+      if (busiest > 1.0) begin
+        result.over_100++;
       end
       if (busiest_requests > result.requests_busiest) begin
         result.requests_busiest = busiest_requests;
@@ -140,10 +145,13 @@ module mfm_model_report;
     $display("  busiest tile, whole run    %0.3f", result.busiest_overall);
     $display("  busiest tile per message   mean %0.3f, max %0.3f", result.busiest_message_mean,
              result.busiest_message_max);
-    $display("  messages with busiest tile above 85%% %0d, above 90%% %0d", result.over_85, result.over_90);
-    $display("  accesses per entry         probe reads %0.3f, probe writes %0.3f, moves %0.3f, drain %0.3f",
-             real'(result.reads) / real'(result.entries), real'(result.writes) / real'(result.entries),
-             real'(result.moves) / real'(result.entries), real'(result.drains) / real'(result.entries));
+    $display("  messages with busiest tile above 85%% %0d, above 90%% %0d, above 100%% %0d", result.over_85,
+             result.over_90, result.over_100);
+    $write("  accesses per entry        ");
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+      $write(" %s %0.3f%s", ACCESS_NAMES[kind], real'(result.kinds[kind]) / real'(result.entries),
+             kind == ACCESS_KINDS - 1 ? "\n" : ",");
+    end
     $display("  requests a cycle, busiest tile in any message %0.3f", result.requests_busiest);
     $display("  port-bound rate, busiest tile per message: %0.2f entries a cycle", 1.0 / result.busiest_message_mean);
   endtask
@@ -151,10 +159,21 @@ module mfm_model_report;
   initial begin
     summary_t throughput;
     summary_t distinct;
+    summary_t near_limit;
     throughput = run_workload(WORKLOAD_ENTRIES, WORKLOAD_POOL, 1);
     print_summary("throughput workload (1536 entries, pool of 320 keys)", throughput);
     distinct = run_workload(DISTINCT_ENTRIES, 0, 2);
     print_summary("distinct-key workload (384 distinct keys)", distinct);
+    near_limit = run_workload(NEAR_LIMIT_ENTRIES, NEAR_LIMIT_POOL, 3);
+    print_summary("near-limit workload (2400 entries, pool of 383 keys)", near_limit);
+
+    // alternatives to linear probing, on the same messages
+    near_limit = run_workload(NEAR_LIMIT_ENTRIES, NEAR_LIMIT_POOL, 3, PROBE_TRIANGULAR);
+    print_summary("near-limit workload, triangular probe order", near_limit);
+    near_limit = run_workload(NEAR_LIMIT_ENTRIES, NEAR_LIMIT_POOL, 3, PROBE_LINEAR, 4);
+    print_summary("near-limit workload, 4-bit slot fingerprints", near_limit);
+    near_limit = run_workload(NEAR_LIMIT_ENTRIES, NEAR_LIMIT_POOL, 3, PROBE_LINEAR, 8);
+    print_summary("near-limit workload, 8-bit slot fingerprints", near_limit);
     $finish;
   end
 
