@@ -667,14 +667,22 @@ this workload near 1 / 1.3 = 0.77 entries a cycle. It is reported with its
 figure and this cause and has no target.
 
 A map held just under the limit is covered by a third workload, which sends
-two messages of 2,400 entries with keys from a pool of 383.
+two messages of 2,400 entries with keys from a pool of 383. The specification's
+1.0 entries a cycle applies to it as well.
 
 The reference model counts these accesses, recirculation included, and its
-port report runs 400 messages of each of the first two workloads at 1.0
-entries a cycle, with window hits counted as reads. The testbench measures the
-entry rate. It prints each figure as the entries accepted per 1,000 cycles from
-the first to the last accepted entry (8 messages for the throughput workload, 4
-for distinct keys, 2 near the limit).
+port report runs 400 messages of each of the three workloads at 1.0 entries a
+cycle, with window hits counted as reads. Above a count of 368 the model
+sends lane entries as replace-only probes and probes a miss again as a normal
+insert, as the map controller does. The testbench measures the entry rate. It
+prints each figure as the entries accepted per 1,000 cycles from the first to
+the last accepted entry (8 messages for the throughput workload, 4 for
+distinct keys, 2 near the limit). With each figure it prints the same entries
+run through the model in the order the ports took them. The port probe, a top
+that wraps the bench and samples the design from outside it
+(``model/mfm_port_probe.sv``), prints each tile's SRAM port use by kind and
+its results, the lane words at the bank arbiters by what held them, and the
+rehash engine's cycles.
 
 .. list-table:: Port occupancy and throughput
    :header-rows: 1
@@ -697,16 +705,22 @@ for distinct keys, 2 near the limit).
      - 1.27 entries a cycle
    * - model, distinct-key workload, mean tile
      - 1.0 (estimate)
-     - 1.071
+     - 1.106
    * - model, distinct-key workload, busiest tile over the run
      - 1.3 (estimate)
-     - 1.078
+     - 1.115
    * - model, distinct-key workload, busiest tile per message
      -
-     - 1.307 mean, 2.018 largest
+     - 1.368 mean, 2.271 largest
    * - model, distinct-key workload, rate that the port allows
      - 0.77 (estimate)
-     - 0.77 entries a cycle
+     - 0.73 entries a cycle
+   * - model, near-limit workload, busiest tile per message
+     -
+     - 0.848 mean, 1.632 largest, 35 of 400 messages above 1.0
+   * - model, near-limit workload, rate that the port allows
+     -
+     - 1.18 entries a cycle
    * - bench ``FIGURE entries_per_kcycle`` (``test=workload``)
      - 1,000 (target, at least)
      - 1,196
@@ -714,26 +728,153 @@ for distinct keys, 2 near the limit).
      - 770 (estimate)
      - 507
    * - bench ``FIGURE near_limit_entries_per_kcycle`` (``test=near_limit``)
-     - none
+     - 1,000 (target, at least)
      - 777 (seed 1), 1,049 mean over seeds 1 to 8
 
 The rate that the port allows is one over the busiest tile's mean per message.
 The busiest tile changes from message to message, which is why its mean per
 message is higher than the busiest tile over the whole run. The throughput
 workload meets its target with the bench at 1,196, or 94% of the 1.27 that the
-port allows. The distinct-key workload stays well under its port bound of 0.77,
-at 507. We have not yet broken down where the rest of its time goes.
+port allows.
 
-The near-limit figure depends on how the pool falls on the banks. Over seeds 1
-to 8 the bench gives 777, 1,082, 1,187, 945, 1,106, 1,063, 1,133 and 1,101.
-Seed 1's pool is bound by one bank's SRAM port. That bank holds 112 of its 128
-slots, and its entries sit 3.7 buckets from home on average. While the map
-sits near the limit (cycles 1,000 to 3,500 of that run) the bank's tile is 97%
-busy and spends 6.3 SRAM accesses on each of its 386 results, which holds the
-whole map to 0.51 entries a cycle in that phase. The run's 777 also counts the
-faster fill before it. Replacements near the limit run as replace-only
-probes and do not stall, so what remains is the length of the probe chains in a
-nearly full bank.
+Near the limit
+--------------
+
+Over seeds 1 to 8 the bench gives 777, 1,082, 1,187, 945, 1,106, 1,063, 1,133
+and 1,101. Seeds 1 and 4 miss the target, and each has one bank with long
+probe chains in its first message. In seed 1's first map, tile 0 holds 113 of
+its 128 slots, and its entries sit 3.90 buckets from home on average. The
+other three tiles hold 99, 85 and 85 entries at 0.93, 0.33 and 0.24 buckets.
+
+The placement is what linear probing gives for these keys, and the keys are
+unlucky. We checked each step.
+
+* The package's CRC-32C gives the standard check value ``E3069283`` for
+  "123456789". The bench tests this at the start of every run, and the port
+  probe checks every lane word and every rehash word against the package's
+  hash.
+* Every insert and move-insert reaches the tile of its hash bits ``[1:0]`` at
+  bits ``[7:2]`` masked to its request's size. The port probe checks this at
+  each tile's input.
+* Linear probing without deletes leaves each bucket with as many entries as
+  reach it, at most two, whatever the order of the inserts. The bucket counts
+  and each bank's total displacement therefore follow from the home buckets
+  alone. The port probe checks both for every map when it starts to drain. For
+  seed 1 the design, the model run on the same entries and this calculation
+  all give 3.90 buckets.
+* The home buckets of tile 0 crowd together. Buckets 47 to 62 are home to
+  48 entries and have 32 slots, so the overflow runs on round the end of the
+  region.
+
+Under uniform hashing a bank of 113 entries sits 1.22 buckets from home on
+average, and a pool of 383 keys has one bank at 3.7 buckets or more in about
+one pool of 1,000. The same share came out of 4,000 pools drawn with the
+bench's random source and hashed by the package, so the keys and the hash are
+as uniform as they should be. The model's port report shows the same tail. Of
+400 near-limit messages, 35 have a busiest tile above one access a cycle.
+
+.. list-table:: SRAM port of tile 0 over the near-limit run's span, seed 1 (6,176 cycles)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - use
+     - lane inserts
+     - replace-only probes
+     - move-inserts
+   * - probe read (first bucket)
+     - 464
+     - 692
+     - 114
+   * - recirculation read
+     - 847
+     - 1,903
+     - 108
+   * - write after a read
+     - 436
+     - 632
+     - 76
+   * - write without a read (empty home)
+     - 114
+     -
+     - 40
+   * - window hit (no access)
+     - 36
+     - 17
+     - 11
+   * - results
+     - 590
+     - 705, of which 17 missed
+     - 159
+
+Move-reads take 97 more accesses and drain reads 62, which comes to 5,585
+accesses. The port is used in 90% of the span, and the other 590 cycles
+include the window hits and the fast misses. Tile 0 needs 3.84 accesses a
+result, against 2.52 for tile 1, and a replace-only probe reads 3.75 buckets
+on average. With 5,585 accesses for the run's 4,800 entries, tile 0 would
+hold the run to 0.86 entries a cycle even if its port never idled. The model
+run on the same entries gives 5,614 accesses for tile 0, with 89 reads of
+replace-only misses and 99 accesses of their reissues.
+
+A change of the probe order would break up such clusters. With a triangular
+order (the probe's *i*-th bucket is *i* (*i* + 1) / 2 from home, which visits
+every bucket of a region of a power of two) the model puts seed 1's entries
+1.34 buckets from home. In the port report the busiest tile per message falls
+to 0.784 on average and 1.075 at most, and 7 of 400 messages stay above one
+access a cycle. Slot fingerprints (4 bits of the hash kept per slot beside the
+occupancy bitmap) would let a probe pass over buckets that cannot hold its
+key, and bring the busiest tile to 0.648 on average and 0.808 at most, for
+2,048 flops a tile. The near-limit target is open until one of them is
+adopted.
+
+Distinct keys
+-------------
+
+The distinct-key run is bound by the rehash engine, not by the SRAM ports.
+Over the run's span of 3,024 cycles the engine is active for 2,884, and the
+busiest tile's port for 2,284 (76%). Each message pays for three doublings in
+turn, and a doubling of one context waits for the engine while the other's
+runs. Lanes of a context whose map is growing stop once the new size's
+threshold is reached, and they wait for the rehash to finish. The table gives
+each lane's cycles at the bank arbiters, over all four lanes, by what held its
+word (``test=distinct``, seed 1).
+
+========================================================= ============ ========
+lane word at the arbiter                                  lane-cycles  share
+========================================================= ============ ========
+issued                                                    1,533        12.7%
+held while its map grows (grow wait or move)              6,330        52.3%
+word of the context's next map, waiting for the drain     1,059        8.8%
+no word at the arbiter (lane input or hash stages empty)  714          5.9%
+bank taken by a rehash word, move-read or drain request   712          5.9%
+another lane's word for the same bank                     668          5.5%
+bank queue full (tile FIFO full)                          636          5.3%
+replace-only word waiting for a buffer entry              322          2.7%
+settling after a rehash                                   78           0.6%
+threshold flag seen, map switching                        40           0.3%
+total (4 lanes x 3,024 cycles, less the first cycles)     12,092
+========================================================= ============ ========
+
+The engine issues a move-read only with two free entries of the rehash buffer,
+and an entry comes free only when its moved entry has gone back to a bank as a
+move-insert. The 24 entries allow at most twelve move-reads in flight, and 8
+to 12 were seen during the rehashes, so the engine issues a move-read in only
+896 of its 2,884 active cycles.
+
+======================================================= ========
+rehash engine, ``test=distinct`` seed 1                  cycles
+======================================================= ========
+active                                                   2,884
+move-read issued                                         896
+waiting for two free buffer entries                      792
+bank queue full                                          194
+bank taken by a rehash word                              152
+all rows issued, waiting for moves and results           850
+======================================================= ========
+
+None of these is a fault. The rate could rise with a larger rehash buffer
+(from 16 to 24 entries it rose from 452 to 507) or with a move-read that
+reserves only the entries its row holds, which the ingress does not know
+today. The figure has no target.
 
 
 Resets
@@ -1379,7 +1520,10 @@ run                    covers
 ``test=random``        random mix of both contexts, stream back-pressure and holds
 ====================== ==================================================================
 
-The latency test measures the edges from a lane port to the first SRAM access.
+The latency test measures the edges from a lane port to the first SRAM access. The
+port probe runs the bench's runs with checks that need the design's inside:
+the hash of every lane and rehash word, the tile and bucket of every insert,
+and the placement of every map as it starts to drain.
 The layout flow checks each level's constraints, the equivalence of the placed
 netlist with the RTL, and the floorplan and scan chains. The scan shift test
 shifts through every chain of a stitched netlist, and a four-state run checks
