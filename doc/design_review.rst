@@ -7,7 +7,8 @@ and then fixed. They worked concrete cases through it step by step, recomputed
 its budgets and reported only the faults that they could show with a failing
 case. The first review gave R1 to R9, and a second review of the changed plan
 gave S1 to S4. D1 to D4 are faults found in the built design since, by the
-testbench and the layout flow. The fixes are part of *Dosso-MFM specification*
+testbench and the layout flow. C1 and C2 trace the two throughput shortfalls
+to their causes. The fixes are part of *Dosso-MFM specification*
 and *Dosso-MFM interface*.
 
 Bench runs are named by their plusarg (``test=NAME``), and FIGURE lines are the
@@ -213,3 +214,29 @@ in the run table.
      - Flow check: scan stitching at global placement fails a level whose
        chains would exceed 1,000 flops (run 06), the floorplan check of chain
        lengths, and the scan shift test through every chain.
+   * - C1
+     - The near-limit figure was 777 with seed 1, and tile 0 was said to hold
+       entries 3.7 buckets from home, about three times what uniform hashing
+       gives at its fill. The hash, the bucket mask and the probe are right.
+       Tile 0 holds 113 entries whose home buckets crowd together, and linear
+       probing puts them 3.90 buckets from home, as the model and the ideal
+       placement also give. Such a pool is about one in 1,000. Tile 0 then
+       needs 5,585 SRAM accesses for the run's 4,800 entries.
+     - medium
+     - None in the RTL yet. A triangular probe order gave 1,098 with seed 1
+       and 1,098 to 1,310 over seeds 1 to 8 on a copy of the design, with
+       ``test=workload`` at 1,257, but the tile's unit bench and protocol
+       model assume linear probing. Slot fingerprints were judged in the
+       model only, since they add a table. Open.
+     - The port probe's hash, bucket and placement checks on every run, the
+       port report's near-limit workload, and ``test=near_limit`` (run 16).
+   * - C2
+     - The distinct-key figure is 507 against a port bound of about 770. The
+       rehash engine, not the SRAM port, bounds it. The engine is active for
+       2,884 of the run's 3,024 cycles, its move-reads wait for two free
+       buffer entries in 792, and 52% of the lane-cycles wait while a map
+       grows. The busiest tile's port is used 76% of the time.
+     - low
+     - None, as no part is at fault and the figure has no target. The
+       breakdown is in the specification's throughput section.
+     - ``test=distinct`` with the port probe (run 16).
