@@ -113,8 +113,14 @@ left out of that copy, since the order changes the placement), and the model
 puts seed 1's tile 0 at 1.34 buckets. It was not committed. The tile's unit
 bench models linear probing and fails on it (three move beats out of order in
 the chain scenario), the protocol model of the tile pipeline steps by one
-bucket, and the placement check would have to follow the order. No synthesis
-or timing was run for it.
+bucket, and the placement check would have to follow the order.
+
+The tile was synthesized with the change applied for the run and taken out
+again (``make tile-synth``, two threads). It came to 10,489 cells against
+10,586 as built, with 2,760 registers in both, since the home bucket no longer
+travels with the probe for the end test. The synthesis estimate of the layout
+meets the 1,250 ps clock with 26 ps to spare against 24 ps as built. Its worst
+path is in the drain sequencer in both. It was not placed or timed further.
 
 Slot fingerprints would let a probe pass over a bucket whose occupied slots
 cannot hold its key. They need a new table beside the occupancy bitmap and a
@@ -137,6 +143,7 @@ Not checked
 -----------
 
 The probe is not in the test command, since that needs a make rule outside
-this work. The triangular order was not synthesized or timed and has not been
-through the unit bench, the protocol model or coverage. Seeds other than 1
+this work. The triangular order was synthesized but not placed or timed at the
+slow corner, and has not been through the unit bench, the protocol model or
+coverage. Seeds other than 1
 to 8 were not run in the bench.
