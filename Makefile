@@ -62,6 +62,39 @@ latency: $(BUILD)/latency/Vmfm_latency_tb
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(BUILD)/latency/run.log || grep -q '^BENCH FAIL' $(BUILD)/latency/run.log; then \
 	    echo "FAIL latency"; exit 1; fi
 
+# Design-side port probe around the top bench: every word's hash, every
+# insert's tile and home bucket, and each map's placement against linear
+# probing, on the three throughput runs. Its self-test breaks the bucket
+# mask in a copy of the RTL and must see the probe fail.
+PROBE_TESTS := workload distinct near_limit
+probe_sources = $(addprefix $(1)/,$(RTL_ALL)) $(SIM_MODELS) model/mfm_model_pkg.sv tb/mfm_tb.sv model/mfm_port_probe.sv
+
+$(BUILD)/probe/base/Vmfm_port_probe: $(call probe_sources,.)
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module mfm_port_probe --Mdir $(@D) -o Vmfm_port_probe $(call probe_sources,.) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+$(BUILD)/probe/bad_mask/Vmfm_port_probe: $(RTL_ALL) tests/cases/port_probe_bad_mask.patch $(SIM_MODELS) model/mfm_model_pkg.sv tb/mfm_tb.sv model/mfm_port_probe.sv
+	@rm -rf $(@D) && mkdir -p $(@D)/tree
+	@cp --parents $(RTL_ALL) $(@D)/tree/
+	@patch -d $(@D)/tree -p1 -s < tests/cases/port_probe_bad_mask.patch
+	$(VERILATOR) --top-module mfm_port_probe --Mdir $(@D) -o Vmfm_port_probe $(call probe_sources,$(@D)/tree) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+.PHONY: port-probe port-probe-selftest
+port-probe: $(BUILD)/probe/base/Vmfm_port_probe
+	@for test in $(PROBE_TESTS); do \
+	  $< +test=$$test +seed=1 > $(BUILD)/probe/base/$$test.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(BUILD)/probe/base/$$test.log \
+	     || [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/probe/base/$$test.log | tail -1)" != "BENCH PASS" ]; then \
+	    echo "FAIL port-probe $$test: $$(grep -m1 -E 'BENCH FAIL|Error' $(BUILD)/probe/base/$$test.log)"; exit 1; fi; \
+	  echo "PASS port-probe $$test"; \
+	done
+
+port-probe-selftest: $(BUILD)/probe/bad_mask/Vmfm_port_probe
+	@if $< +test=near_limit +seed=1 > $(BUILD)/probe/bad_mask/near_limit.log 2>&1 \
+	   && ! grep -q '^BENCH FAIL' $(BUILD)/probe/bad_mask/near_limit.log; then \
+	  echo "FAIL port-probe-selftest: the probe passed a broken bucket mask"; exit 1; fi
+	@echo "PASS port-probe-selftest: $$(grep -m1 '^BENCH FAIL' $(BUILD)/probe/bad_mask/near_limit.log)"
+
 # layout flow, from its own library
 FLOW_THREADS ?= 6
 include flow/flow.mk
@@ -130,7 +163,7 @@ early: $(addprefix early-,$(LEVELS))
 # The test command: what every landing must pass.
 check:
 	$(MAKE) tools-check
-	$(MAKE) unit latency
+	$(MAKE) unit latency port-probe port-probe-selftest
 	$(MAKE) function
 	$(MAKE) ci-flow
 	$(MAKE) early vt-share selftest
