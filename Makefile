@@ -117,11 +117,62 @@ signoff:
 	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
 	done; \
-	for target in scan-sim-tile scan-sim-ingress scan-sim-top xcheck xcheck-netlist flat-timing vt-share; do \
+	for target in scan-sim-tile scan-sim-ingress scan-sim-top xcheck xcheck-netlist flat-timing port-budgets \
+	  port-budgets-selftest vt-share; do \
 	  $(MAKE) --no-print-directory $$target CHECK_SOURCE=signoff || { status=1; echo "FAIL $$target"; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAIL"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
+
+# Port budgets across the partition boundary. Each partition's mean clock
+# arrival and port delays come from its own netlist and constraints, mode by
+# mode; the top is then timed with the partitions' views, a session for each
+# mode and corner, and every partition pin is held to the budget table.
+PORT_BUDGETS ?= flow/port_budgets.txt
+port_budget_partitions := mfm_tile mfm_ingress
+port_budget_views = $(foreach level,$(port_budget_partitions),$(BUILD)/$(level)/views/$(level)_$(1).lib)
+port_budget_inputs = $(foreach level,$(check_levels),$(call check_netlist,$(level)) \
+  $(call check_spef,$(level),slow) $(call check_spef,$(level),fast) constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
+  $(call port_budget_views,slow) $(call port_budget_views,fast) flow/check_port_budgets.tcl
+
+# a partition in a mode: level, mode, folder
+port_budget_partition = PORT_STEP=partition PORT_LEVEL=$(1) PORT_MODE=$(2) PORT_NETLIST=$(call check_netlist,$(1)) \
+  PORT_SPEFS="slow $(call check_spef,$(1),slow) fast $(call check_spef,$(1),fast)" PORT_REPORT=$(3)/$(1).$(2).txt \
+  sta -no_init -exit flow/check_port_budgets.tcl > $(3)/$(1).$(2).log 2>&1 \
+  || { status=1; grep -E '^Error' $(3)/$(1).$(2).log || tail -3 $(3)/$(1).$(2).log; };
+
+# the top in a mode at a corner: mode, corner, table, folder
+port_budget_top = rm -f $(4)/top.$(1).$(2).txt; \
+  PORT_STEP=top PORT_MODE=$(1) PORT_CORNER=$(2) PORT_NETLIST=$(call check_netlist,mfm) PORT_SPEF=$(call check_spef,mfm,$(2)) \
+  PORT_VIEWS="$(call port_budget_views,$(2))" PORT_TABLE=$(3) PORT_REPORT=$(4)/top.$(1).$(2).txt \
+  PORT_PARTITIONS="$(foreach level,$(port_budget_partitions),$(level) $(4)/$(level).$(1).txt)" \
+  sta -no_init -exit flow/check_port_budgets.tcl > $(4)/top.$(1).$(2).log 2>&1; \
+  if [ $$? -ne 0 ] || ! grep -q '^verdict PASS' $(4)/top.$(1).$(2).txt 2>/dev/null; then status=1; fi; \
+  grep -E '^(Error|port budgets)' $(4)/top.$(1).$(2).log; grep '^FAIL' $(4)/top.$(1).$(2).log | head -10;
+
+.PHONY: port-budgets port-budgets-selftest
+port-budgets: $(port_budget_inputs)
+	@[ "$(check_clock_tree)" = 1 ] || { echo "FAIL port-budgets: a routed top is needed (CHECK_SOURCE=signoff or flow)"; exit 1; }
+	@mkdir -p $(BUILD)/port_budgets
+	@echo "port budgets ($(CHECK_SOURCE) netlists and parasitics, $(PORT_BUDGETS))"
+	@status=0; \
+	$(foreach level,$(port_budget_partitions),$(foreach mode,func shift,$(call port_budget_partition,$(level),$(mode),$(BUILD)/port_budgets))) \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call port_budget_top,$(mode),$(corner),$(PORT_BUDGETS),$(BUILD)/port_budgets))) \
+	if [ $$status -ne 0 ]; then echo "FAIL port-budgets"; exit 1; fi; echo "PASS port-budgets"
+
+# A table with the tile's request bus cut to 300 ps and its result bus
+# missing must fail on both.
+port-budgets-selftest: $(port_budget_inputs) tests/cases/port_budgets_tight.txt
+	@[ "$(check_clock_tree)" = 1 ] || { echo "FAIL port-budgets-selftest: a routed top is needed (CHECK_SOURCE=signoff or flow)"; exit 1; }
+	@mkdir -p $(BUILD)/port_budgets/selftest
+	@status=0; \
+	$(foreach level,$(port_budget_partitions),$(call port_budget_partition,$(level),func,$(BUILD)/port_budgets/selftest)) \
+	$(call port_budget_top,func,slow,tests/cases/port_budgets_tight.txt,$(BUILD)/port_budgets/selftest) \
+	log=$(BUILD)/port_budgets/selftest/top.func.slow.log; \
+	if [ $$status -eq 0 ] || ! grep -qE '^FAIL u_tile[0-3]/req_[a-z_]+(\[[0-9]+\])? func slow: top [0-9.]+ ps over the budget of 300.0 ps' $$log \
+	  || ! grep -qE '^FAIL u_tile[0-3]/res_valid: no budget for mfm_tile port res_valid' $$log; then \
+	  echo "FAIL port-budgets-selftest: the tightened table passed"; exit 1; fi
+	@echo "PASS port-budgets-selftest: the tightened table fails on the request bus and the missing result bus"
 
 function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
