@@ -131,9 +131,11 @@ signoff:
 PORT_BUDGETS ?= flow/port_budgets.txt
 port_budget_partitions := mfm_tile mfm_ingress
 port_budget_views = $(foreach level,$(port_budget_partitions),$(BUILD)/$(level)/views/$(level)_$(1).lib)
+# The views are read as the build holds them: as prerequisites they would
+# pull the partitions' flow along.
 port_budget_inputs = $(foreach level,$(check_levels),$(call check_netlist,$(level)) \
   $(call check_spef,$(level),slow) $(call check_spef,$(level),fast) constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
-  $(call port_budget_views,slow) $(call port_budget_views,fast) flow/check_port_budgets.tcl
+  flow/check_port_budgets.tcl
 
 # a partition in a mode: level, mode, folder
 port_budget_partition = PORT_STEP=partition PORT_LEVEL=$(1) PORT_MODE=$(2) PORT_NETLIST=$(call check_netlist,$(1)) \
