@@ -24,16 +24,17 @@ set_timing_derate -late 1.05 -net_delay
 
 set outside [at_mean_arrival clk]
 
-# Parse lanes and descriptors. The ingress pins meet the top's west edge, so
-# the top keeps 50 ps of its budget for its port buffer and the short wire:
-# lanes arrive 550 + 50 = 600 ps after the edge and their ready is needed
-# 600 ps before it, descriptors 550 ps each way.
+# Parse lanes and descriptors. They reach the top's west pins through a
+# port buffer, and the top's share also holds the offset between its own
+# registers' mean, from which the external delay counts, and ours. Lanes
+# arrive 550 + 90 = 640 ps after the edge and descriptors 500 + 100 =
+# 600 ps; both readies are needed 50 ps ahead of their external delay.
 set lane_inputs [get_ports {lane*_valid lane*_data*}]
-set_input_delay {*}$outside -max 600 $lane_inputs
+set_input_delay {*}$outside -max 640 $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max 600 [get_ports lane*_ready]
 set_output_delay {*}$outside -min 0 [get_ports lane*_ready]
-set_input_delay {*}$outside -max 550 [get_ports {desc_valid desc_data*}]
+set_input_delay {*}$outside -max 600 [get_ports {desc_valid desc_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data*}]
 set_output_delay {*}$outside -max 550 [get_ports desc_ready]
 set_output_delay {*}$outside -min 0 [get_ports desc_ready]
@@ -63,8 +64,10 @@ set_input_delay {*}$outside -min 0 [get_ports drn_done]
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# scan chain ends
-set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+# Scan chain ends. The top joins them to its own scan ports, which keep
+# 500 ps outside, through its port buffers and more, so they take 800 ps.
+# The chains are quiet here.
+set_input_delay {*}$outside -max 800 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -max 800 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

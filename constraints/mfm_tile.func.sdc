@@ -61,8 +61,10 @@ set_output_delay {*}$outside -min 0 $result_outputs
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# scan chain ends, at the shift mode's share of the period
-set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+# Scan chain ends. The top joins them to its own scan ports, which keep
+# 500 ps outside, through its port buffers and more, so they take 800 ps.
+# The chains are quiet here.
+set_input_delay {*}$outside -max 800 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -max 800 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

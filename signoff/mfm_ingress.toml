@@ -27,18 +27,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# parse lanes and descriptors come straight from the top's west pins
+# parse lanes and descriptors come from the top's west pins through its
+# port buffers
 [[timing.port]]
 name = ["lane*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.64]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["desc_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.55]
+
+# scan ends, which the top joins to its own scan ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
 
 # spine-edge ports: registered on both sides, 40% of the period outside
 [[timing.port]]
@@ -47,7 +55,14 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# scan shift: every port at 40% of the shift period
+# scan shift: half the period on the ports that the top joins to its own
+# ports, 40% on the others
+[[timing.port]]
+name = ["lane*", "desc_*", "scan_in*", "scan_out*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
