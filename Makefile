@@ -171,7 +171,7 @@ port-budgets-selftest: $(port_budget_inputs) tests/cases/port_budgets_tight.txt
 	$(foreach level,$(port_budget_partitions),$(call port_budget_partition,$(level),func,$(BUILD)/port_budgets/selftest)) \
 	$(call port_budget_top,func,slow,tests/cases/port_budgets_tight.txt,$(BUILD)/port_budgets/selftest) \
 	log=$(BUILD)/port_budgets/selftest/top.func.slow.log; \
-	if [ $$status -eq 0 ] || ! grep -qE '^FAIL u_tile[0-3]/req_[a-z_]+(\[[0-9]+\])? func slow: top [0-9.]+ ps over the budget of 300.0 ps' $$log \
+	if [ $$status -eq 0 ] || ! grep -qE '^FAIL u_tile[0-3]/req_[a-z_]+(\[[0-9]+\])? func slow: the top needs [0-9.]+ ps, over the budget of 300.0 ps' $$log \
 	  || ! grep -qE '^FAIL u_tile[0-3]/res_valid: no budget for mfm_tile port res_valid' $$log; then \
 	  echo "FAIL port-budgets-selftest: the tightened table passed"; exit 1; fi
 	@echo "PASS port-budgets-selftest: the tightened table fails on the request bus and the missing result bus"

@@ -246,7 +246,7 @@ foreach level [dict keys $levels] {
         dict set worst $key [list $margin $top $budget $full]
       }
       if {$margin < 0} {
-        fault [format "%s %s %s: top %.1f ps over the budget of %.1f ps" $full $mode $corner $top $budget]
+        fault [format "%s %s %s: the top needs %.1f ps, over the budget of %.1f ps" $full $mode $corner $top $budget]
       }
     }
   }
