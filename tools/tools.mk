@@ -38,6 +38,22 @@ layout_run = FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=$(1) FLOW_B
   $(PNR) -exit flow/stages/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
   || { grep -E 'ERROR|Error|^gate ' $(BUILD)/$(1)/$(2).log | tail -30; exit 1; }
 
+# A layout script outside the stage list, such as an ECO: level, build
+# folder, input, script and log. The caller may set FLOW_BUILD_ROOT ahead
+# of it, to find the partitions' views elsewhere.
+layout_script = FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_INPUT=$(3) FLOW_THREADS=$(FLOW_THREADS) \
+  $(PNR) -exit $(4) > $(5) 2>&1 || { grep -E 'ERROR|Error|^gate ' $(5) | tail -30; exit 1; }
+
+# Abstract and timing views of a finished level into a folder of its own, a
+# session a corner: level, build folder of the session, input database.
+write_views = mkdir -p $(2)/views && grep -v '^set_driving_cell' constraints/$(1).func.sdc > $(2)/views/$(1).func.sdc && \
+  for corner in $(view_corners); do \
+    FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_INPUT=$(3) FLOW_THREADS=$(FLOW_THREADS) \
+    FLOW_CORNER=$$corner FLOW_SDC=$(2)/views/$(1).func.sdc \
+      $(PNR) -exit flow/stages/views.tcl > $(2)/views_$$corner.log 2>&1 \
+      || { grep -E 'ERROR|Error' $(2)/views_$$corner.log | tail -30; exit 1; }; \
+  done
+
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
 	@echo "floorplan: $*"
 	@$(call layout_run,$*,floorplan,synth.v)
