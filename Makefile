@@ -68,6 +68,7 @@ include flow/flow.mk
 -include murphi/model.mk
 include tests/tests.mk
 include eco/eco.mk
+include flow/eco_top.mk
 
 # sign-off: the function checks of every level, and the early checks on the
 # placed tile and the other levels' synthesized netlists
