@@ -19,10 +19,18 @@ signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 signoff_corner_slow := SS
 signoff_corner_fast := FF
 signoff_found := $(wildcard $(foreach level,$(check_levels),$(call signoff_netlist,$(level))))
+eco_run_mfm_tile ?= mfm_tile_eco
+eco_run_mfm_ingress ?= mfm_ingress
+eco_run_mfm ?= mfm_eco
 CHECK_SOURCE ?= $(if $(filter $(words $(check_levels)),$(words $(signoff_found))),signoff,placed)
 ifeq ($(CHECK_SOURCE),signoff)
 check_netlist = $(call signoff_netlist,$(1))
 check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(signoff_corner_$(2)).spef
+check_clock_tree := 1
+else ifeq ($(CHECK_SOURCE),eco-signoff)
+# The ECO's own runs of the tile and the top, the ingress's base run
+check_netlist = $(call signoff_netlist,$(eco_run_$(1)))
+check_spef = $(SIGNOFF_OUT)/$(eco_run_$(1))/parasitics/$(signoff_corner_$(2)).spef
 check_clock_tree := 1
 else ifeq ($(CHECK_SOURCE),flow)
 check_netlist = $(BUILD)/$(1)/final.v
@@ -44,8 +52,9 @@ $(BUILD)/placed/%.v $(BUILD)/placed/%.spef: $(BUILD)/%/place.def flow/flat_estim
 # Scan shift. The chains come from each level's stitching report, and at
 # the top also from the partitions' reports at the scan bits that rtl/mfm.sv
 # gives each copy.
-scan_partitions_mfm = $(foreach first,0 6 12 18,$(BUILD)/mfm_tile/reports/scan_chains.txt@$(first)) \
-  $(BUILD)/mfm_ingress/reports/scan_chains.txt@24
+chain_root ?= $(BUILD)
+scan_partitions_mfm = $(foreach first,0 6 12 18,$(chain_root)/mfm_tile/reports/scan_chains.txt@$(first)) \
+  $(chain_root)/mfm_ingress/reports/scan_chains.txt@24
 scan_netlists_mfm_tile = $(call check_netlist,mfm_tile)
 scan_netlists_mfm_ingress = $(call check_netlist,mfm_ingress)
 scan_netlists_mfm = $(call check_netlist,mfm_tile) $(call check_netlist,mfm_ingress) $(call check_netlist,mfm)
@@ -54,11 +63,11 @@ scan_models := $(BUILD)/sim/cells.v $(filter-out tb/models/AO22x1_ASAP7_75t_L.sv
 
 # the harness and the file list of a level's run, from its netlists
 define scan_files
-$(BUILD)/scan/$(1)/harness.sv: $(call check_netlist,$(1)) $(BUILD)/$(1)/reports/scan_chains.txt \
+$(BUILD)/scan/$(1)/harness.sv: $(call check_netlist,$(1)) $(chain_root)/$(1)/reports/scan_chains.txt \
   $(foreach entry,$(scan_partitions_$(1)),$(firstword $(subst @, ,$(entry)))) tests/scan/scan_setup.py
 	@mkdir -p $$(@D)
 	@$(PYTHON) tests/scan/scan_setup.py --level $(1) --netlist $(call check_netlist,$(1)) \
-	  --chains $(BUILD)/$(1)/reports/scan_chains.txt $(addprefix --partition ,$(scan_partitions_$(1))) --out $$@
+	  --chains $(chain_root)/$(1)/reports/scan_chains.txt $(addprefix --partition ,$(scan_partitions_$(1))) --out $$@
 
 $(BUILD)/scan/$(1)/files.f: $(scan_models) $(scan_netlists_$(1)) $(BUILD)/scan/$(1)/harness.sv tb/scan/mfm_scan_tb.sv
 	@printf '%s\n' $$^ > $$@
@@ -179,3 +188,13 @@ flat-timing-selftest: $(flat_inputs)
 	  if [ $$status -eq 0 ] || ! grep -q 'loaded nets without parasitics' $(BUILD)/flat/selftest/report.txt; then \
 	    echo "FAIL flat-timing-selftest: a tile copy without parasitics passed"; exit 1; fi
 	@echo "PASS flat-timing-selftest: a tile copy without parasitics fails"
+
+# The sequence-wrap ECO: the same checks on the ECO's sign-off netlists and
+# parasitics (tile and top from their ECO runs, the unchanged ingress from
+# its own), in a build folder of their own. The ECO keeps every register, so
+# the chains are the frozen levels' stitching reports.
+eco_checks := scan-sim-tile scan-sim-ingress scan-sim-top xcheck-netlist flat-timing
+.PHONY: $(addprefix eco-,$(eco_checks))
+$(addprefix eco-,$(eco_checks)):
+	@$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) CHECK_SOURCE=eco-signoff BUILD=$(BUILD)/eco/checks \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) chain_root=$(BUILD) eco_run_mfm_tile=$(eco_run_mfm_tile)
