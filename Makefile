@@ -137,5 +137,39 @@ check:
 	$(MAKE) scan-sim-tile scan-sim-selftest xcheck xcheck-selftest
 	@echo "CHECK PASS"
 
+# Hand-off views of every level, base and ECO, under build/handoff: the
+# finished layouts and netlists, the views, the parasitics of each level's
+# whole sign-off run for each corner, the constraints of both modes and the
+# partitions' port budgets. The sign-off runs must exist.
+HANDOFF := $(BUILD)/handoff
+handoff_corners := slow:SS fast:FF typical:TT
+
+$(BUILD)/mfm/handoff/views.done: $(BUILD)/mfm/final.odb $(BUILD)/mfm/final.spef $(call level_views,mfm) flow/stages/views.tcl
+	@echo "views: mfm, for the hand-off"
+	@$(call write_views,mfm,$(@D),$(BUILD)/mfm/final.odb)
+	@touch $@
+
+# variant, level, layout folder, views folder, sign-off run
+handoff_level = dir=$(HANDOFF)/$(1)/$(2) && rm -rf $$dir && mkdir -p $$dir && \
+  cp $(3)/final.gds $$dir/$(2).gds && cp $(3)/final.v $$dir/$(2).v && cp $(4)/$(2).lef $$dir/ && \
+  for pair in $(handoff_corners); do \
+    cp $(4)/$(2)_$${pair%%:*}.lib $$dir/ && cp $(SIGNOFF_OUT)/$(5)/parasitics/$${pair\#\#*:}.spef $$dir/$(2)_$${pair%%:*}.spef || exit 1; \
+  done && \
+  cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $$dir/ && \
+  if [ -n "$(filter-out mfm,$(2))" ]; then tclsh flow/stages/budgets.tcl $(2) $$dir/$(2).budgets.tsv; fi && \
+  echo "handoff: $(1) $(2)"
+
+.PHONY: handoff
+handoff: tile-gds tile-views ingress-gds ingress-views top-gds $(BUILD)/mfm/handoff/views.done eco-top-gds eco-top-views
+	@$(call handoff_level,base,mfm_tile,$(BUILD)/mfm_tile,$(BUILD)/mfm_tile/views,mfm_tile)
+	@$(call handoff_level,base,mfm_ingress,$(BUILD)/mfm_ingress,$(BUILD)/mfm_ingress/views,mfm_ingress)
+	@$(call handoff_level,base,mfm,$(BUILD)/mfm,$(BUILD)/mfm/handoff/views,mfm)
+	@$(call handoff_level,eco,mfm_tile,$(ECO_BUILD)/mfm_tile,$(ECO_BUILD)/mfm_tile/views,$(eco_run_mfm_tile))
+	@$(call handoff_level,eco,mfm_ingress,$(BUILD)/mfm_ingress,$(BUILD)/mfm_ingress/views,$(eco_run_mfm_ingress))
+	@$(call handoff_level,eco,mfm,$(eco_top),$(eco_top)/views,$(eco_run_mfm))
+	@rm -rf $(HANDOFF)/eco/scripts && mkdir -p $(HANDOFF)/eco/scripts
+	@cp -r eco $(wildcard flow/*/eco.tcl) flow/eco_top.mk $(HANDOFF)/eco/scripts/
+	@echo "handoff: eco scripts"
+
 clean:
 	rm -rf $(BUILD)/unit $(BUILD)/latency $(BUILD)/signoff-function $(BUILD)/signoff-early
