@@ -168,7 +168,7 @@ handoff: tile-gds tile-views ingress-gds ingress-views top-gds $(BUILD)/mfm/hand
 	@$(call handoff_level,eco,mfm_ingress,$(BUILD)/mfm_ingress,$(BUILD)/mfm_ingress/views,$(eco_run_mfm_ingress))
 	@$(call handoff_level,eco,mfm,$(eco_top),$(eco_top)/views,$(eco_run_mfm))
 	@rm -rf $(HANDOFF)/eco/scripts && mkdir -p $(HANDOFF)/eco/scripts
-	@cp -r eco $(wildcard flow/*/eco.tcl) flow/eco_top.mk $(HANDOFF)/eco/scripts/
+	@cp -r --parents eco $(wildcard flow/*/eco.tcl flow/*eco*.mk) $(HANDOFF)/eco/scripts/
 	@echo "handoff: eco scripts"
 
 clean:
