@@ -5,9 +5,12 @@ Dosso-MFM integration
 Dosso-MFM is delivered as one hardened block, ``mfm``, which contains the
 ingress partition and four bank tiles. It sits at the end of a deserialization
 engine, with the parser on its west edge, the host writer on its east edge and
-the fabric on its south edge. At placement its outline is 334.1 x 222.75 um,
-and this may still move until the top is routed. The ports, formats and
-registers are specified in *Dosso-MFM interface*.
+the fabric on its south edge. The routed block is 334.098 x 222.75 um. The
+ports, formats and registers are specified in *Dosso-MFM interface*.
+
+Every figure below names the run that measured it. The sign-off figures of the
+base design come from the whole runs of *Runs*, run 14, and the flat ones from
+run 15. The ECO's come from run 21.
 
 
 Instantiation
@@ -86,9 +89,10 @@ The tiles stand in two rows with the spine between them, the ingress strip on
 the west side and the top's own strip on the east side. The die and its pin
 edges are drawn in *Dosso-MFM specification*, section Floorplan.
 
-At placement the worst setup slack at SS is about +292 ps in the top, about
-+78 ps in the ingress and +166 ps in the tile, and +148 ps in the tile after
-its clock tree.
+In the signed-off layouts the worst setup slack at SS is +71.6 ps in the top,
++40.7 ps in the ingress and +112.3 ps in the tile, and the worst hold slack at
+FF is +6.8, +8.3 and +7.0 ps (run 14). Timed flat across both levels, the
+block has +40.7 ps of setup and +6.8 ps of hold (run 15).
 
 
 Clocks
@@ -96,12 +100,27 @@ Clocks
 
 ``clk`` is the engine clock at 800 MHz and ``fclk`` the fabric clock at
 400 MHz. They are asynchronous to each other, and the block synchronizes what
-crosses between them. Both are delivered to the northwest corner. The block's
-insertion delay from that corner is at most 595 ps and its skew at most 100 ps,
-and the parser and the host writer balance against these on the same spine. The
-tile's own tree has a latency of 167 to 179 ps. The block's insertion delay and
-skew remain targets until the top's tree is balanced against the partitions. In ``shift`` mode both
-clocks run at 10 ns.
+crosses between them. Both enter at the northwest corner, where the chip's
+clock tree must deliver them. In ``shift`` mode both clocks run at 10 ns.
+
+The parser and the host writer balance their own registers against the
+block's insertion delay, measured from the clock pin to each register's clock
+pin at SS on the extracted top. A partition's registers count with the
+arrival at its clock pin plus the latency in its timing view.
+
+=========  ====================  =============  ===========  =====================
+clock      insertion delay       skew           limit        where
+=========  ====================  =============  ===========  =====================
+``clk``    333.5 to 377.3 ps     43.9 ps        595 ps,      top finishing check,
+                                                100 ps       run 14; ECO run 21
+``fclk``   247.7 to 256.0 ps     8.3 ps         595 ps,      top finishing check,
+                                                100 ps       run 14; ECO run 21
+=========  ====================  =============  ===========  =====================
+
+A neighbour that balances to the middle of the ``clk`` window (about 355 ps)
+is within 22 ps of every register of the block. The tile's own tree has a
+latency of 162 ps and the ingress's 257 ps at SS (run 14), and the top reaches
+their clock pins 192 to 197 ps and 98.5 ps after the entry.
 
 
 Resets
@@ -118,6 +137,21 @@ The parser and the host writer must be reset together with the core, whenever
 ``rst_n`` is asserted. After a core reset both contexts start a new map on the
 parser's side and on the block's, so their map boundaries agree. A fabric reset
 alone does not affect the core or its traffic.
+
+=============  =============  ==================================  ===================================
+reset          domain         timing at the pin                   neighbours
+=============  =============  ==================================  ===================================
+``rst_n``      ``clk``        none, synchronized inside; the      the parser and the host writer are
+                              core runs from the sixth ``clk``    reset with it and start both
+                              edge after release (seventh when    contexts at a new map
+                              the first stage resolves late)
+``frst_n``     ``fclk``       1,100 ps after the ``fclk`` edge,   the fabric's AHB master, released
+                              asserted and released on ``fclk``   on the same edge
+=============  =============  ==================================  ===================================
+
+In ``test_mode`` the core reset bypasses its synchronizer, so the tester drives
+it from the pin. The tester then holds ``test_mode`` high for at least five
+``clk`` edges after it releases ``rst_n``.
 
 
 Obligations of the neighbours
@@ -161,7 +195,9 @@ every port in ``shift``          both       4 ns
 ================================ ========== ================= ====================
 
 The inside share is the period less the external delay and the clock's setup
-uncertainty. ``rst_n`` has no budget, because it may change at any time. Its
+uncertainty. The ``func`` constraints hold these budgets (``mfm.func.sdc`` in
+the hand-off), and the block's sign-off run meets them with the partitions'
+timing views. ``rst_n`` has no budget, because it may change at any time. Its
 paths inside the block reach only the reset synchronizer and are held to one
 ``clk`` period.
 
@@ -200,60 +236,181 @@ partitions' M6 straps. The M9 straps run north and south, 1.6 um wide, with a
 strap of each supply every 10.8 um (VDD at x = 8.28 + 10.8 k um, VSS at
 x = 5.08 + 10.8 k um). The chip's grid must join each strap at least every
 43.2 um along it. The top's drop is signed off with feed points at
-y = 21.6 + 43.2 k um on every strap. The static IR drop is at most 2% in the top and 1% in
-each partition, 3% in all. The SRAMs are taken as 3 mW for each of the eight
-256 x 128 macros and 2 mW for each of the four 256 x 64 macros (estimates).
+y = 21.6 + 43.2 k um on every strap, 31 VDD and 31 VSS straps at five heights
+each. The static IR drop is at most 2% in the top and 1% in each partition, 3%
+in all.
+
+===============  ===========  =====  ====================
+level            static drop  limit  where
+===============  ===========  =====  ====================
+``mfm``          1.18%        2%     sign-off ir, run 14
+``mfm_tile``     0.43%        1%     sign-off ir, run 14
+``mfm_ingress``  0.17%        1%     sign-off ir, run 14
+===============  ===========  =====  ====================
+
+These drops and the power behind them (83.7 mW on ``test=workload``, run 14)
+are estimates, because the SRAMs are taken as 3 mW for each of the eight
+256 x 128 macros and 2 mW for each of the four 256 x 64 macros, which is 80.1
+of the 83.7 mW.
 
 
 Hand-off views
 ==============
 
-Each view is built by make from a clean checkout. In a target, ``NAME`` is the
-level's short name (``tile``, ``ingress`` or ``top``), for example
-``make tile-views``. Paths are under ``build/``, with ``LEVEL`` standing for
-``mfm_tile``, ``mfm_ingress`` or ``mfm``.
+``make handoff`` writes every view of the three levels into
+``build/handoff/base/LEVEL/`` for the signed-off design and
+``build/handoff/eco/LEVEL/`` for the sequence-wrap ECO (see `ECO`_), with
+``LEVEL`` standing for ``mfm_tile``, ``mfm_ingress`` or ``mfm``. It builds
+each level to GDS and views first, and copies the parasitics from each level's
+whole sign-off run, which must have been run before (``make signoff``, then
+the ECO runs). A missing file stops it. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 44 30
+   :widths: 16 40 44
 
    * - view
-     - target
-     - path
-     - built so far
+     - file in ``build/handoff/VARIANT/LEVEL/``
+     - built by
    * - GDS
-     - ``NAME-gds``
-     - ``LEVEL/final.gds``
-     - tile
+     - ``LEVEL.gds``
+     - ``make tile-gds``, ``ingress-gds``, ``top-gds``; ``eco-top-gds`` for the
+       ECO top, which merges the ECO tile's GDS
    * - LEF
-     - ``NAME-views``
-     - ``LEVEL/views/LEVEL.lef``
-     - tile
+     - ``LEVEL.lef``
+     - ``make tile-views``, ``ingress-views``; the top's from its finished
+       layout by ``make handoff`` (base) and ``eco-top-views`` (ECO)
    * - Liberty
-     - ``NAME-views``
-     - ``LEVEL/views/LEVEL_slow.lib``, ``LEVEL_fast.lib`` and
-       ``LEVEL_typical.lib``
-     - tile
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - as the LEF, a session a corner, from the ``func`` constraints without
+       their driving cells
    * - netlist
-     - ``NAME-final``
-     - ``LEVEL/final.v``
-     - tile, and the ingress's synthesized netlist ``mfm_ingress/synth.v``
-       (``ingress-synth``)
+     - ``LEVEL.v``, without fillers and taps
+     - ``make tile-final``, ``ingress-final``, ``top-final``;
+       ``eco-top-final`` for the ECO top
    * - SPEF
-     - ``NAME-final``
-     - ``LEVEL/final.spef``
-     - tile
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - the level's whole sign-off run (``parasitics/SS.spef``, ``FF.spef``,
+       ``TT.spef``); one set of extraction rules serves every corner
    * - SDC
-     - ``NAME-final``, ``NAME-views``
-     - ``LEVEL/final.sdc`` and ``LEVEL/views/LEVEL.func.sdc`` for ``func``,
-       and the source files ``constraints/LEVEL.func.sdc`` and
-       ``constraints/LEVEL.shift.sdc`` for both modes
-     - tile, and the sources of every level
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of both modes, as committed
+   * - port budgets
+     - ``LEVEL.budgets.tsv``, the partitions only
+     - ``make handoff``, listed from the partition's constraints of both modes
+   * - ECO scripts
+     - ``build/handoff/eco/scripts/``: the patch and its make file, the ECO
+       flow scripts and their make file
+     - ``make handoff``
 
-The tile's views are written from its routed and finished layout, and the
-top's floorplan places the partitions from their LEF and Liberty views. The
-ingress has no layout views yet, and nothing of the top level is in ``build/`` yet, so
-the block itself cannot be handed off. There is no ECO design yet.
+The SDC files source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, by which a partition's port delays count from the mean
+clock arrival of its own registers. A tool without it needs that command
+defined, or the delays given against the clock edge.
+
+The top's Liberty views are written from the extracted, finished top with
+the partitions' views in it. Paths inside a partition therefore come from the
+partition's own view, and the SRAM arcs in every view from the SRAMs'
+typical-only Liberty (see `Estimates`_).
+
+
+Partition budgets
+=================
+
+Each partition's port delays in its constraints are its budget against the
+top. Every delay counts from the mean clock arrival of the partition's own
+registers, and every minimum delay is 0.
+
+=========================================  ======  ==========  ==========
+ports                                      dir.    ``func``    ``shift``
+=========================================  ======  ==========  ==========
+tile ``req_*`` but ``req_credit``          in      500 ps      4,000 ps
+tile ``req_credit``, ``ret_*``, ``res_*``  out     500 ps      4,000 ps
+tile ``ret_drain_credit``,                 in      500 ps      4,000 ps
+``ret_move_credit``
+tile and ingress ``rst_n``, ``scan_in``    in      500 ps      4,000 ps
+tile and ingress ``scan_out``              out     500 ps      4,000 ps
+ingress ``laneN_valid``, ``laneN_data``    in      600 ps      4,000 ps
+ingress ``laneN_ready``                    out     600 ps      4,000 ps
+ingress ``desc_valid``, ``desc_data``      in      550 ps      4,000 ps
+ingress ``desc_ready``                     out     550 ps      4,000 ps
+ingress ``reqN_*`` but ``reqN_credit``,    out     500 ps      4,000 ps
+``drn_valid``, ``drn_ctx``,
+``drn_overflow``
+ingress ``reqN_credit``, ``resN_*``,       in      500 ps      4,000 ps
+``mv_*``, ``drn_done``
+``scan_en``, ``test_mode``                 in      held at 0   held at 1
+=========================================  ======  ==========  ==========
+
+How these compare with the assembled top is in *Dosso-MFM specification*,
+section Partition boundaries. The lanes and descriptors use 3 to 7 ps more of
+the boundary than the ingress leaves the top, and the scan ends up to 237 ps
+more. The block's own run and flat timing meet on all of these paths, but the
+split between the levels is still open.
+
+
+Estimates
+=========
+
+The SRAMs have one typical timing view, which every corner reads, with a
+derate of 10% on their arcs in place of the cells' 5%. The following figures
+rest on it and are estimates:
+
+* every setup and hold slack on a path into or out of an SRAM, at every level,
+  flat included, and the partitions' and top's Liberty views of such paths;
+* the power of every level (the SRAMs at 3 and 2 mW each) and the static IR
+  drop that follows from it.
+
+The clock figures, the port budgets and the slack of the paths between the
+levels do not rest on it.
+
+
+ECO
+===
+
+The sequence-wrap ECO changes the tile's replace compare to a modulo-2\ :sup:`16`
+serial-number compare: an entry replaces the stored one when the signed 16-bit
+difference of their sequence numbers is positive. The RTL change is a patch to
+the frozen sources (``eco/seq_wrap.patch``), which ``make eco-tree`` applies to
+a copy in ``build/eco/tree``. The frozen sources stay as they are.
+
+The tile is rebuilt as an ECO on its frozen database into ``build/eco/mfm_tile``
+and keeps its outline, pins and LEF. The ECO top takes the signed-off top's
+finished database and extraction, reads the ECO tile's views and is timed
+again. It is repaired only where those views break a path, and only the nets
+that a repair changes are routed again (``make eco-top-final``, into
+``build/eco/mfm``). Its sign-off configuration holds its ports, logic, clock
+tree, placement, pins and outline to the base top's (``signoff/mfm_eco.toml``).
+
+The ECO tile's timing views differ from the base tile's by little, and no
+path of the top missed with them, so the ECO top's layout is the signed-off
+top's, cell for cell and wire for wire, with the ECO tile's GDS merged in. For
+chip integration the block therefore keeps its outline, pins, clock entry,
+insertion delay and skew, feed points and port budgets. Only the GDS, the
+netlists of the tiles, their parasitics and the timing views change. These
+are in ``build/handoff/eco/``, next to the base design's in
+``build/handoff/base/``.
+
+Flat timing of the ECO design, on the sign-off netlists and parasitics of the
+ECO tile, the ingress and the ECO top (``make eco-flat-timing``, run 21):
+
+=====  ======  ==========  =========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  =========
+func   slow    +40.7       +22.2
+func   fast    +336.2      +6.8
+shift  slow    +5,263.6    +31.6
+shift  fast    +5,589.3    +10.3
+=====  ======  ==========  =========
+
+Scan shift through every chain and the four-state check also pass on the ECO
+netlists (``make eco-scan-sim-tile``, ``eco-scan-sim-ingress``,
+``eco-scan-sim-top``, ``eco-xcheck-netlist``).
+
+The ECO top's whole sign-off run passes 28 checks and fails ``levels``,
+because the tile's ECO run, on which it rests, still fails its own record
+check (run 21). The ECO design is therefore not signed off yet, and its
+figures above are to be measured again on the integrated ECO tile.
 
 
 Known limits
@@ -279,4 +436,3 @@ Known limits
   streamed, and is exact once the stream is idle.
 * A core reset loses all maps in progress, including a map that was partly
   streamed.
-* The outline and timing figures above are at placement and may still move.
