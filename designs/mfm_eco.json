@@ -102,7 +102,7 @@
     "mfm_ingress"
   ],
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow/eco_top.mk",
     "sdc": [
       "constraints/mfm.func.sdc",
       "constraints/mfm.shift.sdc"
