@@ -42,12 +42,15 @@ proc pin_net {inst pin} {
   set net [$iterm getNet]
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
-proc expect {inst master pins} {
-  global suffix
+# A cell is checked by its function (its master without the drive
+# strength and threshold flavour), since timing repair may size it or swap
+# its flavour, and the edits only read its output or take it out.
+proc expect {inst function pins} {
   set found [[ord::get_db_block] findInst $inst]
   if {$found eq "NULL"} { error "eco: base has no cell $inst" }
-  if {[[$found getMaster] getName] ne "$master$suffix"} {
-    error "eco: $inst is [[$found getMaster] getName], not $master$suffix"
+  set master [[$found getMaster] getName]
+  if {![regexp "^${function}x\[0-9p\]+_ASAP7_75t_(L|R|SL)\$" $master]} {
+    error "eco: $inst is $master, not a $function"
   }
   dict for {pin net} $pins {
     if {[pin_net $inst $pin] ne $net} { error "eco: $inst/$pin is on [pin_net $inst $pin], not $net" }
@@ -79,12 +82,12 @@ proc remove_gate {name} {
 # the base's compare cells that change
 set new_bit_14 _03569_
 set new_bit_15 _03568_
-expect _11378_ INVx2 [list A $new_inverted(14) Y $new_bit_14]
-expect _11377_ INVx3 [list A $new_inverted(15) Y $new_bit_15]
-expect _11427_ AO221x1 [list A1 $stored_inverted(0,14) A2 $new_bit_14 B1 $new_bit_15 B2 $stored_inverted(0,15) C _03617_ Y _03618_]
-expect _11428_ OA211x2 [list A1 $stored_inverted(0,15) A2 $new_bit_15 B _03618_ C _03567_ Y _03619_]
-expect _11409_ AO221x1 [list A1 $stored_inverted(1,15) A2 $new_bit_15 B1 $stored_inverted(1,14) B2 $new_bit_14 C _03599_ Y _03600_]
-expect _11410_ OA21x2 [list A1 $stored_inverted(1,15) A2 $new_bit_15 B _03600_ Y _03601_]
+expect _11378_ INV [list A $new_inverted(14) Y $new_bit_14]
+expect _11377_ INV [list A $new_inverted(15) Y $new_bit_15]
+expect _11427_ AO221 [list A1 $stored_inverted(0,14) A2 $new_bit_14 B1 $new_bit_15 B2 $stored_inverted(0,15) C _03617_ Y _03618_]
+expect _11428_ OA211 [list A1 $stored_inverted(0,15) A2 $new_bit_15 B _03618_ C _03567_ Y _03619_]
+expect _11409_ AO221 [list A1 $stored_inverted(1,15) A2 $new_bit_15 B1 $stored_inverted(1,14) B2 $new_bit_14 C _03599_ Y _03600_]
+expect _11410_ OA21 [list A1 $stored_inverted(1,15) A2 $new_bit_15 B _03600_ Y _03601_]
 foreach net {_03618_ _03600_} {
   if {[llength [[$block findNet $net] getITerms]] != 2} { error "eco: $net feeds more than its final stage" }
 }
