@@ -139,22 +139,31 @@ selftest:
 	  echo "FAIL selftest: the floorplan check passed a bad DEF"; exit 1; fi
 	@echo "PASS selftest: both checks fail on their bad inputs"
 
-# Every level from a clean checkout to GDS and views, each level's whole
-# sign-off run, and the project's own checks on the signed-off netlists.
-# Every step runs; the target fails at the end if any failed.
+# Every level from a clean checkout to GDS and views, base and ECO, each
+# level's whole sign-off run on the base and ECO configurations, one at a
+# time, the project's own checks on the signed-off netlists, and the
+# hand-off views. Every step runs; the target fails at the end if any failed.
+SIGNOFF_RUNS := mfm_tile mfm_ingress mfm mfm_tile_eco mfm_eco
+SIGNOFF_CHECKS := scan-sim-tile scan-sim-ingress scan-sim-top xcheck xcheck-netlist flat-timing \
+  port-budgets port-budgets-selftest vt-share
+ECO_SIGNOFF_CHECKS := eco-compare eco-compare-selftest eco-tile-equivalence eco-tile-timing \
+  eco-bench eco-bench-selftest eco-scan-sim-tile eco-scan-sim-ingress eco-scan-sim-top \
+  eco-xcheck-netlist eco-flat-timing
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-gds tile-views ingress-gds ingress-views top-gds
+	$(MAKE) tile-gds tile-views ingress-gds ingress-views top-gds eco-tile eco-top-gds eco-top-views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_THREADS) \
-	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log; \
+	for run in $(SIGNOFF_RUNS); do \
+	  $(SIGNOFF) run signoff/$$run.toml --out $(BUILD)/signoff/$$run -j $(SIGNOFF_THREADS) \
+	    > $(BUILD)/signoff/$$run.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(BUILD)/signoff/$$run.log; \
 	done; \
-	for target in scan-sim-tile scan-sim-ingress scan-sim-top xcheck xcheck-netlist flat-timing port-budgets \
-	  port-budgets-selftest vt-share; do \
+	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target CHECK_SOURCE=signoff || { status=1; echo "FAIL $$target"; }; \
+	done; \
+	for target in $(ECO_SIGNOFF_CHECKS) handoff; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "FAIL $$target"; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAIL"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
