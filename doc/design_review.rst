@@ -8,7 +8,8 @@ its budgets and reported only the faults that they could show with a failing
 case. The first review gave R1 to R9, and a second review of the changed plan
 gave S1 to S4. D1 to D4 are faults found in the built design since, by the
 testbench and the layout flow. C1 and C2 trace the two throughput shortfalls
-to their causes. The fixes are part of *Dosso-MFM specification*
+to their causes, C3 the port budgets across the partition boundary and C4 the
+top's hold cells. The fixes are part of *Dosso-MFM specification*
 and *Dosso-MFM interface*.
 
 Bench runs are named by their plusarg (``test=NAME``), and FIGURE lines are the
@@ -240,6 +241,25 @@ in the run table.
      - None, as no part is at fault and the figure has no target. The
        breakdown is in the specification's throughput section.
      - ``test=distinct`` with the port probe (run 16).
+   * - C3
+     - The partitions' port budgets did not add up across the boundary. On
+       the routed top of run 14 the lanes and descriptors took 53 to 57 ps
+       of the 50 ps that the ingress's constraints left the top (the port
+       buffer, its wires and the clock offset between the levels), and the
+       scan ends reached 737.4 ps against 500. In ``shift`` the ports that
+       the top joins to its own ports, which already keep 4,000 ps outside,
+       could not fit into the partitions' 4,000 ps.
+     - medium
+     - Split again from the routed top, with margin on both sides: lanes
+       640 ps and descriptors 600 ps outside the ingress, scan ends 800 ps
+       in ``func``, and 5,000 ps in ``shift`` for the ports that pass the
+       top's own ports. The specification's Port budgets tables, the
+       partitions' constraints and sign-off configurations carry the split.
+       Fixed.
+     - ``make port-budgets`` on the routed top, both modes at SS and FF,
+       every group within its budget (closest: lanes, 23.8 ps left), and
+       ``make port-budgets-selftest``, which fails on a table with the
+       request bus cut to 300 ps and the result bus missing (run 17).
    * - C4
      - The routed top carries 1,724 hold delay cells. They pad short
        register-to-register transfers in the spine: the

@@ -1326,15 +1326,20 @@ Top-level ports
 The budgets of the top-level ports are those of *Dosso-MFM interface*. Inside
 the block they are split between the top and the ingress. The lane and
 descriptor pins face the ingress's west edge across the port buffer column (see
-`Die`_), and we give the top 50 ps of each. The ingress takes the rest (see
-`Partition boundaries`_).
+`Die`_). The top's share of an input holds its port buffer, the wire to the
+ingress pin and the offset between the top's registers, from whose mean the
+external delay counts, and the ingress's registers. The ingress takes the rest
+(see `Partition boundaries`_).
 
-================ ================= =================
-port             external delay    top's share
-================ ================= =================
-``laneN_*``      550 ps            50 ps
-``desc_*``       500 ps            50 ps
-================ ================= =================
+================ ================= =============== ===============
+port             external delay    top's share     top's share
+                                   ``func``        ``shift``
+================ ================= =============== ===============
+``laneN_*``      550 ps            90 ps in,       1,000 ps
+                                   50 ps ready
+``desc_*``       500 ps            100 ps in,      1,000 ps
+                                   50 ps ready
+================ ================= =============== ===============
 
 ``m_axis_*`` is driven from the top's output slice and has
 1,250 - 600 - 40 = 610 ps from its flops to the pins. The AHB ports have
@@ -1373,86 +1378,104 @@ wire and that register's setup. The partition keeps 1,250 - 500 - 40 = 710 ps
 between its pin and its register either way. The plan had given each partition
 400 ps of the path and the top 710 ps.
 
-The lanes and descriptors reach the ingress from the die's west pins through
-a port buffer each. Their ports in the ingress have 600 and 550 ps outside in
-both directions, the top's external delay and its 50 ps, and keep
-1,250 - 600 - 40 = 610 ps and 660 ps inside. The scan ends keep 500 ps in ``func``, where the
-chains are quiet. ``scan_en`` and ``test_mode`` are held, at 0 in ``func`` and
-at 1 in ``shift``, and have no delay. In ``shift`` every other port has 40% of
-the 10 ns period outside (4,000 ps), which leaves 5,960 ps inside. Every
-minimum delay is 0, the inputs are driven by a ``BUFx4_ASAP7_75t_L`` and the
-outputs load 4 fF. The sign-off configuration of each partition states the same
-budgets, in ns in ``func`` and as a share of the period in ``shift``.
+The lanes and descriptors reach the ingress from the die's west pins through a
+port buffer each. Their inputs in the ingress have 640 and 600 ps outside, the
+top's external delay and its share of 90 and 100 ps, and keep
+1,250 - 640 - 40 = 570 ps and 610 ps inside, which the ingress's first stage,
+a register behind at most a gate, does not come near. The readies are needed
+600 and 550 ps before the edge, the external delay and 50 ps for the port
+buffer, since they leave from the ingress's flops with no clock offset to
+cover on the top's side.
 
-The tables give the maximum delay outside each partition. Their last column
-is measured in the routed top (``make top-final``) at SS with the partitions'
-timing views. For an input it is the time from the partition's mean clock edge
-to the latest bit of the group at the pin. For an output it is the time that
-the top needs between the pin and the next mean edge. The partition's mean edge
-in the top is the late clock arrival at its clock pin plus its own mean given
-above. Each figure compares with the ``func`` budget.
+The scan ends take 800 ps outside in ``func``. The top joins them to its own
+scan ports, which keep 500 ps outside themselves, through a port buffer and
+in places more buffers, so the top's buffers, wires and clock offset come on
+top of those 500 ps. The chains are quiet in ``func`` (``scan_en`` held at 0),
+and a scan end leaves or enters a flop directly, so the partition needs little
+of the rest. ``scan_en`` and ``test_mode`` are held, at 0 in ``func`` and at
+1 in ``shift``, and have no delay.
+
+In ``shift`` the clock period is 10 ns. The spine ports keep 40% of it outside
+(4,000 ps), which leaves 5,960 ps inside. The ports that the top joins to its
+own ports, the lanes, the descriptors, their readies, the scan ends and the
+core reset, whose own delay is already 4,000 ps before the top's buffers, take
+half the period (5,000 ps) and leave 4,960 ps inside. Every minimum delay is
+0, the inputs are driven by a ``BUFx4_ASAP7_75t_L`` and the outputs load
+4 fF. The sign-off configuration of each partition states the same budgets, in
+ns in ``func`` and as a share of the period in ``shift``, and
+``flow/port_budgets.txt`` gives them to the boundary check.
+
+The tables give the maximum delay outside each partition. The last two columns
+are measured in the routed top by ``make port-budgets``, which times the top
+with the partitions' timing views, one session for each mode and corner, and
+fails when the top needs more than a group's budget at any partition pin. For
+an input the figure is the time from the partition's mean clock edge to the
+latest bit of the group at the pin. For an output it is the time that the top
+needs between the pin and the next mean edge. The partition's mean edge in the
+top is the late clock arrival at its clock pin plus its own mean given above.
+The partition's own part is checked by its sign-off run against the same
+budgets, so the two parts add up to the period less the uncertainty. The
+figures are at SS, in ``func`` and in ``shift``, on the routed top of run 17.
 
 ``mfm_tile``:
 
-============================================= ====== ========= ========= ==========
-ports                                         dir.   ``func``  ``shift`` routed top
-============================================= ====== ========= ========= ==========
-request bus, ``req_*`` but ``req_credit``     in     500 ps    4,000 ps  371.5 ps
-``req_credit``                                out    500 ps    4,000 ps  215.3 ps
-return bus, ``ret_*`` but the two credits     out    500 ps    4,000 ps  178.5 ps
-``ret_drain_credit``, ``ret_move_credit``     in     500 ps    4,000 ps  238.4 ps
-result bus, ``res_*``                         out    500 ps    4,000 ps  202.9 ps
-``rst_n``                                     in     500 ps    4,000 ps  464.0 ps
-``scan_in``                                   in     500 ps    4,000 ps  614.7 ps
-``scan_out``                                  out    500 ps    4,000 ps  591.0 ps
+============================================= ====== ========= ========= ========= =========
+ports                                         dir.   ``func``  ``shift`` top,      top,
+                                                                         ``func``  ``shift``
+============================================= ====== ========= ========= ========= =========
+request bus, ``req_*`` but ``req_credit``     in     500 ps    4,000 ps  379.9 ps  297.4 ps
+``req_credit``                                out    500 ps    4,000 ps  203.6 ps  201.2 ps
+return bus, ``ret_*`` but the two credits     out    500 ps    4,000 ps  162.3 ps  159.9 ps
+``ret_drain_credit``, ``ret_move_credit``     in     500 ps    4,000 ps  241.8 ps  244.2 ps
+result bus, ``res_*``                         out    500 ps    4,000 ps  210.1 ps  207.7 ps
+``rst_n``                                     in     500 ps    5,000 ps  467.1 ps  4,493.3 ps
+``scan_in``                                   in     800 ps    5,000 ps  641.3 ps  4,125.1 ps
+``scan_out``                                  out    800 ps    5,000 ps  527.1 ps  4,043.3 ps
 ``scan_en``, ``test_mode``                    in     held at 0 held at 1
-============================================= ====== ========= ========= ==========
+============================================= ====== ========= ========= ========= =========
 
 ``mfm_ingress``:
 
-============================================= ====== ========= ========= ==========
-ports                                         dir.   ``func``  ``shift`` routed top
-============================================= ====== ========= ========= ==========
-``laneN_valid``, ``laneN_data``               in     600 ps    4,000 ps  606.9 ps
-``laneN_ready``                               out    600 ps    4,000 ps  603.0 ps
-``desc_valid``, ``desc_data``                 in     550 ps    4,000 ps  556.2 ps
-``desc_ready``                                out    550 ps    4,000 ps  552.9 ps
-request buses, ``reqN_*`` but ``reqN_credit`` out    500 ps    4,000 ps  182.5 ps
-``reqN_credit``                               in     500 ps    4,000 ps  201.2 ps
-result buses, ``resN_*``                      in     500 ps    4,000 ps  229.3 ps
-move bus, ``mv_*``                            in     500 ps    4,000 ps  264.2 ps
-``drn_valid``, ``drn_ctx``, ``drn_overflow``  out    500 ps    4,000 ps  275.4 ps
-``drn_done``                                  in     500 ps    4,000 ps  348.4 ps
-``rst_n``                                     in     500 ps    4,000 ps  498.3 ps
-``scan_in``                                   in     500 ps    4,000 ps  737.4 ps
-``scan_out``                                  out    500 ps    4,000 ps  701.5 ps
+============================================= ====== ========= ========= ========= =========
+ports                                         dir.   ``func``  ``shift`` top,      top,
+                                                                         ``func``  ``shift``
+============================================= ====== ========= ========= ========= =========
+``laneN_valid``, ``laneN_data``               in     640 ps    5,000 ps  616.2 ps  4,064.4 ps
+``laneN_ready``                               out    600 ps    5,000 ps  559.1 ps  4,010.9 ps
+``desc_valid``, ``desc_data``                 in     600 ps    5,000 ps  557.5 ps  4,055.7 ps
+``desc_ready``                                out    550 ps    5,000 ps  506.8 ps  4,008.6 ps
+request buses, ``reqN_*`` but ``reqN_credit`` out    500 ps    4,000 ps  167.7 ps  151.0 ps
+``reqN_credit``                               in     500 ps    4,000 ps  209.1 ps  225.9 ps
+result buses, ``resN_*``                      in     500 ps    4,000 ps  240.7 ps  257.4 ps
+move bus, ``mv_*``                            in     500 ps    4,000 ps  288.6 ps  180.2 ps
+``drn_valid``, ``drn_ctx``, ``drn_overflow``  out    500 ps    4,000 ps  265.3 ps  248.5 ps
+``drn_done``                                  in     500 ps    4,000 ps  413.2 ps  430.0 ps
+``rst_n``                                     in     500 ps    5,000 ps  454.8 ps  4,495.4 ps
+``scan_in``                                   in     800 ps    5,000 ps  746.3 ps  4,244.5 ps
+``scan_out``                                  out    800 ps    5,000 ps  602.6 ps  4,104.4 ps
 ``scan_en``, ``test_mode``                    in     held at 0 held at 1
-============================================= ====== ========= ========= ==========
+============================================= ====== ========= ========= ========= =========
 
-Every spine group is within its 500 ps. The latest request bit, ``req_seq[2]``
-of ``u_tile3`` in the far column, leaves a spine register whose clock arrives
-16.6 ps after the tile's mean edge. Its clock to output is 123.0 ps, twice the
-planned 60 ps, and its buffered wire 231.9 ps, within the planned 250 ps. It
-arrives at 371.5 ps. The core reset comes closest to the budget, at 464.0 ps in
-a tile and 498.3 ps in the ingress, because one register drives it to all five
-partitions.
+Every group is within its budget at SS and at FF in both modes. The closest
+are the lanes, with 23.8 ps left (``lane3_data[92]``), the tile's core reset
+with 32.9 ps, the descriptors with 42.5 ps and the ingress's scan inputs with
+53.7 ps, all in ``func`` at SS. The core reset comes closest among the spine
+ports because one register drives it to all five partitions. In ``shift``
+parts of the spine are quiet: the request and move buses have no arrival, and
+the return and request buses are captured nowhere, since the clock gates hold
+their registers, and the budget table lets the top leave those groups untimed
+in that mode.
 
-The lanes and descriptors are 3 to 7 ps over their budgets in the assembled
-block. They use 53 to 57 ps of the top's 50 ps. The port buffer and its wires
-take 28 to 34 ps of that, and the offset between the top's registers, from
-whose mean the top's port delays count, and the ingress's registers takes 19
-to 26 ps. The 50 ps were set when these ports met the ingress on bare wires.
-
-The scan ends are over their budget as well. The top connects them to its own
-scan ports through a port buffer, and some through more buffers.
-Those ports keep 500 ps outside in ``func`` themselves, so the top's buffers,
-wires and clock offset come on top of those 500 ps. The chains are quiet in
-``func``.
-
-The top's own timing with the views still meets on these paths, with at least
-+179.3 ps on the lanes and descriptors (``lane3_valid``) and +237.5 ps on the
-scan ends (``scan_in[3]`` of ``u_ingress``). How the budgets of the lanes, the
-descriptors and the scan ends are to be split between the two levels is open.
+How the split was derived. On the routed top of run 14, with the earlier
+split, the lanes and descriptors took 53 to 57 ps of the top's 50 ps: the port
+buffer and its wires took 28 to 34 ps and the clock offset between the top's
+and the ingress's registers 19 to 26 ps. The 50 ps had been set when these
+ports met the ingress on bare wires. The scan ends reached 737.4 ps against
+500. The new shares keep about 35 ps of margin over those figures on the
+top's side, and the ingress's own run still meets on these inputs with the
+smaller inside share. In ``shift``, the ports that pass the top's own 4,000 ps
+port delay through its buffers could not fit into 4,000 ps at the partition,
+and now have 5,000.
 
 Because each delay counts from the mean, a port register whose clock arrives
 far from the mean uses part of the budget. Sign-off holds every port
