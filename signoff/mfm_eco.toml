@@ -55,10 +55,11 @@ start = "build/mfm/final.v"
 keep = ["ports", "logic", "clock_tree"]
 reason = "the sequence-wrap ECO changes only the tile's replace compare; the tile keeps its outline, pins and abstract"
 
-# at most 1% of the top's 19,479 placed cells added, none removed
+# at most 1% of the top's 15,009 logic cells (fill, decap and taps not
+# counted, as flow/eco_compare.py counts them) added, none removed
 [[goal]]
 figure = "cells_added"
-max = 195
+max = 150
 
 [[goal]]
 figure = "cells_removed"

@@ -26,6 +26,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# scan ends, which the top joins to its own scan ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
 # spine-edge ports: registered on both sides, 40% of the period outside
 [[timing.port]]
 name = ["*"]
@@ -33,7 +40,14 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# scan shift: every port at 40% of the shift period
+# scan shift: half the period on the ports that the top joins to its own
+# ports, 40% on the others
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -54,7 +68,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_11409_", "_11410_", "_11427_", "_11428_"]
 reason = "the last two stages of each slot's sequence compare are replaced by the serial-number stages"
 
-# at most 2% of the base's 10,687 logic cells changed
+# at most 2% of the base's 10,696 logic cells changed
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
