@@ -53,3 +53,10 @@ eco-compare-selftest: $(BUILD)/mfm_tile/final.def
 # ECO stage reports on its extracted wires.
 eco-tile-timing: $(ECO_TILE)/final.odb
 	@grep -E '^Startpoint|^Endpoint|eco_seq_(hit|newer)|we_in|slack' $(ECO_TILE)/reports/eco_decision.txt
+
+# the ECO tile's routed layout, drawn as the base levels' pictures are
+.PHONY: eco-tile-final-image
+eco-tile-final-image: $(ECO_TILE)/final.png
+$(ECO_TILE)/final.png: $(ECO_TILE)/final.def flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=mfm_tile FLOW_INPUT=$< FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 \
+	  openroad -exit flow/common/picture.tcl > $(ECO_TILE)/final_picture.log 2>&1
