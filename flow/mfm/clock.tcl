@@ -22,3 +22,22 @@ gate clock_insertion [insertion_faults slow $build_dir/reports/cts_insertion.txt
 if {![llength [insertion_faults slow $build_dir/reports/cts_insertion_selftest.txt 1 1 1]]} {
   error "clock insertion: the check passed limits of 1 ps"
 }
+
+# Flat timing counts the block's port delays from the mean clock arrival of
+# all its registers, partitions' included, which at FF lies about 18 ps
+# before the mean of the top's own registers that the top is repaired
+# against. The host writer's ready reaches the stream slice with less hold
+# than that to spare (flat, shift mode at FF: -0.7 ps on
+# u_stream_slice.last_accepted), so a delay cell behind its port buffer,
+# which no repair may take out, gives its paths the margin.
+set block [ord::get_db_block]
+set ready_loads [[[$block findBTerm m_axis_tready] getNet] getITerms]
+if {[llength $ready_loads] != 1} { error "clock: m_axis_tready has [llength $ready_loads] loads, not its port buffer alone" }
+set ready_buffer [[lindex $ready_loads 0] getInst]
+set ready_net [[$ready_buffer findITerm Y] getNet]
+unset_dont_use $hold_cells
+set ready_hold [insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -net [$ready_net getName] \
+  -buffer_name ready_hold -net_name ready_hold]
+set_dont_use $hold_cells
+set_dont_touch $ready_hold
+puts "clock: [get_full_name $ready_hold] delays m_axis_tready behind [$ready_buffer getName]"
