@@ -32,7 +32,7 @@ eco_compare = $(PYTHON) flow/eco_compare.py --base $(BUILD)/mfm_tile/final.def -
 .PHONY: eco-tile-synth eco-tile eco-tile-views eco-tile-gds eco-compare eco-compare-selftest \
   eco-tile-equivalence eco-tile-timing
 eco-tile-synth: $(ECO_TILE)/synth.v
-eco-tile: $(ECO_TILE)/final.gds $(ECO_TILE)/views.done
+eco-tile: $(ECO_TILE)/final.gds $(ECO_TILE)/views.done $(ECO_TILE)/synth.v
 eco-tile-views: $(ECO_TILE)/views.done
 eco-tile-gds: $(ECO_TILE)/final.gds
 eco-tile-equivalence: $(ECO_TILE)/equivalence/passed
