@@ -226,7 +226,7 @@ early: $(addprefix early-,$(LEVELS))
 # The test command: what every landing must pass.
 check:
 	$(MAKE) tools-check
-	$(MAKE) unit latency port-probe port-probe-selftest
+	$(MAKE) unit latency port-probe port-probe-selftest eco-bench eco-bench-selftest
 	$(MAKE) function
 	$(MAKE) ci-flow
 	$(MAKE) early vt-share selftest
