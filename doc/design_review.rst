@@ -271,12 +271,14 @@ in the run table.
        The repair also pads ends that already meet its 5 ps margin. On global
        routes 32 ends missed it, and 1,181 cells went in.
      - low
-     - Open. The tree builder's settings, and clock gates copied next to
-       their registers, moved the count between 1,576 and 2,125 without a
-       reliable gain, so the top's tree is unchanged. Run 14's tree with a
-       repair that pads only the ends that miss the margin finished with 402
-       cells, and sign-off read +4.2 ps of hold on it. That repair belongs to
-       the tree and routing stages, which the partitions share.
+     - Partly fixed, and open at the tree. The tree builder's settings, and
+       clock gates copied next to their registers (by location, and along
+       the scan chains), moved the count between 1,576 and 2,125 without a
+       reliable gain, so the top's tree is unchanged. The tree and routing
+       stages' hold repair now pads only the ends that miss the margin
+       (``hold_padding 0`` in the top's settings). The rebuilt top of run 17
+       has 366 hold cells, and sign-off reads +3.4 ps of hold at FF and
+       +133.8 ps of setup at SS on it. The partitions keep the padding repair.
      - Run 18: cells by endpoint and stage, the bound with ideal clocks, the
-       tree trials to the finished layout, and sign-off's slack and
-       electrical checks on the repair without padding.
+       tree trials to the finished layout. Run 17: the top rebuilt with the
+       repair, and its whole sign-off run; flat timing on it (run 22).
