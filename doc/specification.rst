@@ -267,9 +267,13 @@ and the occupancy bits of the row, and decides as follows.
 A match is searched over both slots before a free slot is used. "Newer" comes
 from a small separate module, ``mfm_seq_compare`` (inputs ``new_seq`` and
 ``stored_seq``, output ``newer``), so that the compare can be changed without
-touching the rest of the tile. In this design ``newer`` is ``new_seq >
+touching the rest of the tile. In the base design ``newer`` is ``new_seq >
 stored_seq`` as unsigned numbers, and equal numbers keep the stored entry. The
-decision merges the new entry into the row, so the other slot is written back
+sequence-wrap ECO of release 1.0 makes it a modulo-2\ :sup:`16` serial-number
+compare, newer when the signed 16-bit difference ``new_seq - stored_seq`` is
+positive (*Dosso-MFM interface*, section Replace rule), by a patch to this
+module, the reference model and the bench, and by a gate-level change on the
+tile's routed database. The decision merges the new entry into the row, so the other slot is written back
 as it was read.
 
 The decision path from the registered row to the write enables is one cycle by

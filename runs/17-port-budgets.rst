@@ -112,5 +112,36 @@ clock gates hold their registers, and the table lets those groups be quiet in
 that mode. One ingress drain pin is unconnected in the top and is listed as
 such. Every other figure is in the specification's tables.
 
-The whole sign-off runs of the three levels on these layouts are those of the
-release run (run 22).
+Sign-off and flat timing
+------------------------
+
+The three levels' whole sign-off runs on these layouts, one at a time with
+``--record``, passed: the tile with +128.7 ps of setup at SS and +7.3 ps of
+hold at FF, the ingress with +38.0 and +3.7 ps, and the top with +133.8 and
++3.4 ps. The top's repair, which now pads only the ends that miss its margin,
+put in 366 hold buffers (run 18 and review row C4).
+
+Flat timing on those sign-off netlists and parasitics then failed once: in
+``shift`` at FF, ``m_axis_tready`` to ``u_stream_slice.last_accepted`` read
+-0.7 ps of hold, where the top's own run read +17.6 ps on the same path. Flat
+timing counts the block's port delays from the mean clock arrival of all its
+registers, partitions' included, which at FF lies about 18 ps before the mean
+of the top's own registers that the top's flow and its sign-off run count
+from. The next two paths from the same port read +0.5 and +3.9 ps; no other
+port came within 4 ps. The top's clock tree stage now puts a delay cell
+(``HB2xp67``), which no repair may take out, behind that port's buffer. The
+rebuilt top (372 hold buffers from the repair) reads +143.0 ps of setup and
++5.3 ps of hold in the flow, and flat timing on the flow's netlists and
+parasitics reads, in ps:
+
+=====  ======  =======  =====
+mode   corner  setup    hold
+=====  ======  =======  =====
+func   slow    +30.9    +10.9
+func   fast    +367.8   +5.3
+shift  slow    +5,246.4 +23.6
+shift  fast    +5,565.5 +6.0
+=====  ======  =======  =====
+
+The top's sign-off run on the rebuilt layout, and flat timing on its sign-off
+netlists, are part of the release run (run 22).

@@ -193,3 +193,38 @@ Not checked
   against the base first and stops if the base was rebuilt differently, in
   which case the plan has to be redone on the new netlist.
 * ``make signoff`` does not run the ECO levels yet.
+
+On the closed base
+------------------
+
+The port-budget split of run 17 laid the base tile out again, so the ECO was
+run again on the new signed-off tile. The synthesized netlist is the same, and
+every cell and net that the script names was there, but timing repair had
+sized one of the inverters that it reads (``_11377_``, INVx3 in the earlier
+base, INVx1 now). The script's check of the base now compares a cell's
+function, not its drive or flavour, since the edits only read that cell's
+output or take the cell out; every name and pin connection is still checked.
+
+The same 47 cells went in and 4 came out (``make eco-compare``: 51 changed
+against the limit of 213 of 10,696 logic cells, none moved or resized). The
+sign-off run of ``signoff/mfm_tile_eco.toml``, with the tile's new port
+budgets, read:
+
+===============================  ==============  ==============
+figure                           base            ECO
+===============================  ==============  ==============
+setup, func SS, sign-off         +128.7 ps       +60.1 ps
+hold, func FF, sign-off          +7.3 ps         +7.3 ps
+setup SS, the flow's own report  -               +46.2 ps
+decision through slot 0 compare  -               +46.2 ps
+changed cells (goal)             -               51 (at most 213)
+nets rerouted                    -               119
+static IR drop                   0.34%           0.34%
+===============================  ==============  ==============
+
+The worst decision path now ends at ``head_slots[0]`` (+46.2 ps in the ECO
+stage's report, ``make eco-tile-timing``), and the path to the value SRAM's
+write enable has +303.3 ps. That first run failed ``size``, ``equiv`` and
+``gatesim``, because ``make eco-tile`` had not synthesized the patched tile,
+which those checks read; it does now. The whole run of the release passes
+(run 22).

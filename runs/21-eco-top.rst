@@ -158,3 +158,15 @@ stitching reports (tile 6 chains of 460 flops, ingress 14 of up to 912, top 49
 chains, 1,040 shifts), and ``make eco-xcheck-netlist`` found no control output
 unknown after reset (695 core and 347 fabric cycles, 2 maps). The ECO tile
 keeps every register and its chains.
+
+On the closed base
+------------------
+
+The ECO top was made again from the re-laid top of run 17 (with its kept
+delay cell on ``m_axis_tready``) and the ECO tile of run 20's last section.
+No top path missed with the ECO tile's views, so nothing was repaired, and the
+ECO top's final DEF is again the base top's byte for byte (SHA-256
+``81a488054e83``, first twelve digits, in both the working build and the
+release clone). ``signoff/mfm_eco.toml`` now bounds the added cells at 1% of
+the re-laid top's 15,009 logic cells (150). Its whole sign-off run, with the
+ECO tile's run passing, is part of the release run (run 22).
