@@ -277,8 +277,8 @@ in the run table.
        reliable gain, so the top's tree is unchanged. The tree and routing
        stages' hold repair now pads only the ends that miss the margin
        (``hold_padding 0`` in the top's settings). The rebuilt top of run 17
-       has 366 hold cells, and sign-off reads +3.4 ps of hold at FF and
-       +133.8 ps of setup at SS on it. The partitions keep the padding repair.
+       has 372 hold buffers from the repair, and sign-off reads +4.9 ps of
+       hold at FF and +137.6 ps of setup at SS on it (run 22). The partitions keep the padding repair.
      - Run 18: cells by endpoint and stage, the bound with ideal clocks, the
        tree trials to the finished layout. Run 17: the top rebuilt with the
        repair, and its whole sign-off run; flat timing on it (run 22).
