@@ -8,9 +8,9 @@ engine, with the parser on its west edge, the host writer on its east edge and
 the fabric on its south edge. The routed block is 334.098 x 222.75 um. The
 ports, formats and registers are specified in *Dosso-MFM interface*.
 
-Every figure below names the run that measured it. The sign-off figures of the
-base design come from the whole runs of *Runs*, run 14, and the flat ones from
-run 15. The ECO's come from run 21.
+Every figure below names the run that measured it. The sign-off and flat
+figures of the base design and of the ECO come from the release run, run 22
+of *Runs*, whose layouts are those of run 17.
 
 
 Instantiation
@@ -89,10 +89,10 @@ The tiles stand in two rows with the spine between them, the ingress strip on
 the west side and the top's own strip on the east side. The die and its pin
 edges are drawn in *Dosso-MFM specification*, section Floorplan.
 
-In the signed-off layouts the worst setup slack at SS is +71.6 ps in the top,
-+40.7 ps in the ingress and +112.3 ps in the tile, and the worst hold slack at
-FF is +6.8, +8.3 and +7.0 ps (run 14). Timed flat across both levels, the
-block has +40.7 ps of setup and +6.8 ps of hold (run 15).
+In the signed-off layouts the worst setup slack at SS is +137.6 ps in the top,
++38.0 ps in the ingress and +128.7 ps in the tile, and the worst hold slack at
+FF is +4.9, +3.7 and +7.3 ps (run 22). Timed flat across both levels, the
+block has +38.0 ps of setup and +4.9 ps of hold (run 22).
 
 
 Clocks
@@ -111,16 +111,17 @@ arrival at its clock pin plus the latency in its timing view.
 =========  ====================  =============  ===========  =====================
 clock      insertion delay       skew           limit        where
 =========  ====================  =============  ===========  =====================
-``clk``    333.5 to 377.3 ps     43.9 ps        595 ps,      top finishing check,
-                                                100 ps       run 14; ECO run 21
-``fclk``   247.7 to 256.0 ps     8.3 ps         595 ps,      top finishing check,
-                                                100 ps       run 14; ECO run 21
+``clk``    329.8 to 383.1 ps     53.3 ps        595 ps,      top finishing check,
+                                                100 ps       run 22, base and ECO
+``fclk``   251.2 to 263.0 ps     11.8 ps        595 ps,      top finishing check,
+                                                100 ps       run 22, base and ECO
 =========  ====================  =============  ===========  =====================
 
-A neighbour that balances to the middle of the ``clk`` window (about 355 ps)
-is within 22 ps of every register of the block. The tile's own tree has a
-latency of 162 ps and the ingress's 257 ps at SS (run 14), and the top reaches
-their clock pins 192 to 197 ps and 98.5 ps after the entry.
+A neighbour that balances to the middle of the ``clk`` window (about 356 ps)
+is within 27 ps of every register of the block. The tile's own tree has a
+latency of 162.2 ps and the ingress's 279.5 ps at SS (sign-off clocks, run
+22), and the top reaches the tiles' clock pins 179.6 to 199.6 ps and the
+ingress's 86.7 ps after the entry.
 
 
 Resets
@@ -243,15 +244,14 @@ in all.
 ===============  ===========  =====  ====================
 level            static drop  limit  where
 ===============  ===========  =====  ====================
-``mfm``          1.18%        2%     sign-off ir, run 14
-``mfm_tile``     0.43%        1%     sign-off ir, run 14
-``mfm_ingress``  0.17%        1%     sign-off ir, run 14
+``mfm``          1.18%        2%     sign-off ir, run 22
+``mfm_tile``     0.34%        1%     sign-off ir, run 22
+``mfm_ingress``  0.21%        1%     sign-off ir, run 22
 ===============  ===========  =====  ====================
 
-These drops and the power behind them (83.7 mW on ``test=workload``, run 14)
+These drops and the power behind them (83.5 mW on ``test=workload``, run 22)
 are estimates, because the SRAMs are taken as 3 mW for each of the eight
-256 x 128 macros and 2 mW for each of the four 256 x 64 macros, which is 80.1
-of the 83.7 mW.
+256 x 128 macros and 2 mW for each of the four 256 x 64 macros.
 
 
 Hand-off views
@@ -328,12 +328,13 @@ tile ``req_*`` but ``req_credit``          in      500 ps      4,000 ps
 tile ``req_credit``, ``ret_*``, ``res_*``  out     500 ps      4,000 ps
 tile ``ret_drain_credit``,                 in      500 ps      4,000 ps
 ``ret_move_credit``
-tile and ingress ``rst_n``, ``scan_in``    in      500 ps      4,000 ps
-tile and ingress ``scan_out``              out     500 ps      4,000 ps
-ingress ``laneN_valid``, ``laneN_data``    in      600 ps      4,000 ps
-ingress ``laneN_ready``                    out     600 ps      4,000 ps
-ingress ``desc_valid``, ``desc_data``      in      550 ps      4,000 ps
-ingress ``desc_ready``                     out     550 ps      4,000 ps
+tile and ingress ``rst_n``                 in      500 ps      5,000 ps
+tile and ingress ``scan_in``               in      800 ps      5,000 ps
+tile and ingress ``scan_out``              out     800 ps      5,000 ps
+ingress ``laneN_valid``, ``laneN_data``    in      640 ps      5,000 ps
+ingress ``laneN_ready``                    out     600 ps      5,000 ps
+ingress ``desc_valid``, ``desc_data``      in      600 ps      5,000 ps
+ingress ``desc_ready``                     out     550 ps      5,000 ps
 ingress ``reqN_*`` but ``reqN_credit``,    out     500 ps      4,000 ps
 ``drn_valid``, ``drn_ctx``,
 ``drn_overflow``
@@ -343,10 +344,10 @@ ingress ``reqN_credit``, ``resN_*``,       in      500 ps      4,000 ps
 =========================================  ======  ==========  ==========
 
 How these compare with the assembled top is in *Dosso-MFM specification*,
-section Partition boundaries. The lanes and descriptors use 3 to 7 ps more of
-the boundary than the ingress leaves the top, and the scan ends up to 237 ps
-more. The block's own run and flat timing meet on all of these paths, but the
-split between the levels is still open.
+section Partition boundaries. ``make port-budgets`` times the routed top with
+the partitions' views, both modes at SS and FF, and holds every partition pin
+to these figures. Every group is within its budget, the lanes closest with
+23.8 ps left at SS (run 17). The ECO keeps the tile's ports and budgets.
 
 
 Estimates
@@ -392,25 +393,25 @@ are in ``build/handoff/eco/``, next to the base design's in
 ``build/handoff/base/``.
 
 Flat timing of the ECO design, on the sign-off netlists and parasitics of the
-ECO tile, the ingress and the ECO top (``make eco-flat-timing``, run 21):
+ECO tile, the ingress and the ECO top (``make eco-flat-timing``, run 22):
 
 =====  ======  ==========  =========
 mode   corner  setup (ps)  hold (ps)
 =====  ======  ==========  =========
-func   slow    +40.7       +22.2
-func   fast    +336.2      +6.8
-shift  slow    +5,263.6    +31.6
-shift  fast    +5,589.3    +10.3
+func   slow    +38.0       +10.1
+func   fast    +369.5      +4.9
+shift  slow    +5,274.4    +23.2
+shift  fast    +5,580.8    +5.0
 =====  ======  ==========  =========
 
 Scan shift through every chain and the four-state check also pass on the ECO
 netlists (``make eco-scan-sim-tile``, ``eco-scan-sim-ingress``,
 ``eco-scan-sim-top``, ``eco-xcheck-netlist``).
 
-The ECO top's whole sign-off run passes 28 checks and fails ``levels``,
-because the tile's ECO run, on which it rests, still fails its own record
-check (run 21). The ECO design is therefore not signed off yet, and its
-figures above are to be measured again on the integrated ECO tile.
+The ECO tile's and the ECO top's whole sign-off runs pass (SIGNOFF PASS for
+``mfm_tile_eco`` and ``mfm_eco``, run 22). The ECO tile reads +60.1 ps of setup
+at SS and +7.3 ps of hold at FF; the ECO top reads the base top's +137.6 and
++4.9 ps.
 
 
 Known limits
@@ -425,8 +426,10 @@ Known limits
 * A map held just under the limit runs at 777 entries per 1,000 cycles for the
   bench's first pool of 383 keys (``test=near_limit``, seed 1) and at 1,049 on
   average over seeds 1 to 8. The rate is bound by one bank's SRAM port when
-  that bank is nearly full (112 of its 128 slots in the first pool), because its
-  entries sit 3.7 buckets from home on average.
+  that bank is nearly full (113 of its 128 slots in the first pool), because
+  that pool's home buckets crowd together and linear probing leaves its
+  entries 3.90 buckets from home on average (*Dosso-MFM specification*,
+  throughput section).
 * When a map overflows, which new keys are left out is free, because the lanes
   race.
 * A context's next map waits at the lanes until the previous map on that

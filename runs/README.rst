@@ -25,6 +25,13 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 13   mfm          route                 +209.2    0         +10.3      11        0    -              `13-top-route.rst`_
 14   all levels   sign-off pass         +40.7     0         +6.8       -         0    -              `14-signoff-every-level.rst`_
 15   flat         flat timing pass      +40.7     0         +6.8       -         -    -              `15-flat-timing.rst`_
+16   mfm          bench analysis        -         -         -          -         -    -              `16-near-limit.rst`_
+17   all levels   port budgets pass     +38.0     0         +3.4       -         0    -              `17-port-budgets.rst`_
+18   mfm          route, tree trials    +74.3     0         +7.4       -         0    -              `18-top-hold.rst`_
+19   all levels   mutant survivors      -         -         -          -         -    -              `19-mutants.rst`_
+20   mfm_tile     ECO sign-off, record  +51.5     0         +7.0       -         0    -              `20-eco-tile.rst`_
+21   mfm          ECO sign-off, levels  +71.6     0         +6.8       -         0    -              `21-eco-top.rst`_
+22   all levels   release, sign-off     +38.0     0         +3.7       -         0    -              `22-release.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -42,3 +49,10 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _13-top-route.rst: 13-top-route.rst
 .. _14-signoff-every-level.rst: 14-signoff-every-level.rst
 .. _15-flat-timing.rst: 15-flat-timing.rst
+.. _16-near-limit.rst: 16-near-limit.rst
+.. _17-port-budgets.rst: 17-port-budgets.rst
+.. _18-top-hold.rst: 18-top-hold.rst
+.. _19-mutants.rst: 19-mutants.rst
+.. _20-eco-tile.rst: 20-eco-tile.rst
+.. _21-eco-top.rst: 21-eco-top.rst
+.. _22-release.rst: 22-release.rst
