@@ -134,14 +134,14 @@ rebuilt top (372 hold buffers from the repair) reads +143.0 ps of setup and
 +5.3 ps of hold in the flow, and flat timing on the flow's netlists and
 parasitics reads, in ps:
 
-=====  ======  =======  =====
-mode   corner  setup    hold
-=====  ======  =======  =====
-func   slow    +30.9    +10.9
-func   fast    +367.8   +5.3
-shift  slow    +5,246.4 +23.6
-shift  fast    +5,565.5 +6.0
-=====  ======  =======  =====
+=====  ======  ========  =====
+mode   corner  setup     hold
+=====  ======  ========  =====
+func   slow    +30.9     +10.9
+func   fast    +367.8    +5.3
+shift  slow    +5,246.4  +23.6
+shift  fast    +5,565.5  +6.0
+=====  ======  ========  =====
 
 The top's sign-off run on the rebuilt layout, and flat timing on its sign-off
 netlists, are part of the release run (run 22).
