@@ -224,11 +224,13 @@ in the run table.
        placement also give. Such a pool is about one in 1,000. Tile 0 then
        needs 5,585 SRAM accesses for the run's 4,800 entries.
      - medium
-     - None in the RTL yet. A triangular probe order gave 1,098 with seed 1
+     - None in the RTL. A triangular probe order gave 1,098 with seed 1
        and 1,098 to 1,310 over seeds 1 to 8 on a copy of the design, with
-       ``test=workload`` at 1,257, but the tile's unit bench and protocol
-       model assume linear probing. Slot fingerprints were judged in the
-       model only, since they add a table. Open.
+       ``test=workload`` at 1,257, but it leaves the linear probing that
+       the specification fixes for the bank tile (section Bank tile).
+       Slot fingerprints keep linear probing but add a table of 2,048
+       flops a tile, and were judged in the model only. Within linear
+       probing, tile 0's 5,585 accesses bound seed 1 at 860. Open.
      - The port probe's hash, bucket and placement checks on every run, the
        port report's near-limit workload, and ``test=near_limit`` (run 16).
    * - C2

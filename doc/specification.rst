@@ -250,8 +250,9 @@ pending register until it is granted, and a drain starts the drain sequencer
 once no probe or move-read of its region is in the pipeline. A new probe leaves
 the FIFO when it is granted.
 
-An insert probes from its home bucket within the region and size that the
-request names. The tile compares both slots' key and tag, the sequence numbers
+Probing is linear within the bank, two slots a bucket, and this order is
+part of the tile's definition. An insert probes from its home bucket within
+the region and size that the request names. The tile compares both slots' key and tag, the sequence numbers
 and the occupancy bits of the row, and decides as follows.
 
 * If a valid slot holds the same key and tag, the new entry replaces it (outcome
@@ -827,8 +828,17 @@ to 0.784 on average and 1.075 at most, and 7 of 400 messages stay above one
 access a cycle. Slot fingerprints (4 bits of the hash kept per slot beside the
 occupancy bitmap) would let a probe pass over buckets that cannot hold its
 key, and bring the busiest tile to 0.648 on average and 0.808 at most, for
-2,048 flops a tile. The near-limit target is open until one of them is
-adopted.
+2,048 flops a tile.
+
+Neither is in the design. The bank tile probes linearly, to the next bucket
+and wrapping within the region, as `Bank tile`_ fixes it, so the triangular
+order is outside what the tile may do. Fingerprints keep linear probing, but they are a new table with a
+search of it ahead of the grant, a change of the tile's architecture, and
+were not taken on the signed-off base. Within linear probing the bank queues
+are already at the largest accepted depth (``BANK_QUEUE_DEPTH``, 6 entries,
+see `Levels and names`_), and tile 0's port is busy in 90% of the span, so no
+change of scheduling can lift seed 1 past 0.86 entries a cycle. The
+near-limit target stays open.
 
 Distinct keys
 -------------

@@ -122,6 +122,16 @@ travels with the probe for the end test. The synthesis estimate of the layout
 meets the 1,250 ps clock with 26 ps to spare against 24 ps as built. Its worst
 path is in the drain sequencer in both. It was not placed or timed further.
 
+The order is also outside what the bank tile may do: the specification's
+Bank tile section fixes linear probing within the bank (the next bucket,
+wrapping within the region). That, not the work on the unit bench and the protocol
+model, is why the triangular order stays out of the design.
+
+Within linear probing no scheduling change can reach the target for this
+pool: tile 0's 5,585 accesses for 4,800 entries hold the run to 860 entries
+per 1,000 cycles with its port never idle, and the bank queues are already at
+6 entries, the largest depth accepted.
+
 Slot fingerprints would let a probe pass over a bucket whose occupied slots
 cannot hold its key. They need a new table beside the occupancy bitmap and a
 search of it ahead of the grant, which is structure, and were judged in the
