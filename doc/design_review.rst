@@ -2,10 +2,10 @@
 Dosso-MFM design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it,
-and then fixed. They worked concrete cases through it step by step, recomputed
-its budgets and reported only the faults that they could show with a failing
-case. The first review gave R1 to R9, and a second review of the changed plan
+The plan was reviewed before design work, against the requirements and the
+plan alone, and then fixed. The review worked concrete cases through it step
+by step, recomputed its budgets and reported only the faults that it could
+show with a failing case. The first review gave R1 to R9, and a second review of the changed plan
 gave S1 to S4. D1 to D4 are faults found in the built design since, by the
 testbench and the layout flow. C1 and C2 trace the two throughput shortfalls
 to their causes, C3 the port budgets across the partition boundary and C4 the
@@ -117,8 +117,9 @@ in the run table.
        busiest tile. The specification states how it reads "uniform keys", and
        the distinct-key figure is reported with its cause and no target.
      - The model's port report (throughput workload 0.666 mean, 0.788 busiest
-       per message, port bound 1.27 entries a cycle; distinct keys 1.071 mean,
-       1.307 busiest per message, port bound 0.77), ``test=workload`` (1,196)
+       per message, port bound 1.27 entries a cycle; distinct keys 1.106 mean,
+       1.368 busiest per message, port bound 0.73, with replace-only probes
+       and their reissue counted since run 16), ``test=workload`` (1,196)
        and ``test=distinct`` (FIGURE ``distinct_entries_per_kcycle`` 507).
    * - R9
      - Partition clock trees were planned with non-default rules on M5 to M7,
@@ -202,7 +203,9 @@ in the run table.
      - medium
      - The rehash buffer has 24 entries, which raised the figure from 766 to
        777 for seed 1. Open, since the long probe chains of a nearly full bank
-       remain.
+       remain. Finding C1 measured the bank again on the final bench (113
+       entries, 3.90 buckets from home, 3.84 accesses a result, a bound of
+       0.86 entries a cycle) and replaces this row's first figures.
      - ``test=near_limit``: 777 with seed 1, and 777, 1,082, 1,187, 945,
        1,106, 1,063, 1,133 and 1,101 over seeds 1 to 8 (mean 1,049).
    * - D4
@@ -234,11 +237,12 @@ in the run table.
      - The port probe's hash, bucket and placement checks on every run, the
        port report's near-limit workload, and ``test=near_limit`` (run 16).
    * - C2
-     - The distinct-key figure is 507 against a port bound of about 770. The
-       rehash engine, not the SRAM port, bounds it. The engine is active for
-       2,884 of the run's 3,024 cycles, its move-reads wait for two free
-       buffer entries in 792, and 52% of the lane-cycles wait while a map
-       grows. The busiest tile's port is used 76% of the time.
+     - The distinct-key figure is 507 against a port bound of 730 in the
+       model's port report. The rehash engine, not the SRAM port, bounds it.
+       The engine is active for 2,884 of the run's 3,024 cycles, its
+       move-reads wait for two free buffer entries in 792, and 52% of the
+       lane-cycles wait while a map grows. The busiest tile's port is used
+       76% of the time.
      - low
      - None, as no part is at fault and the figure has no target. The
        breakdown is in the specification's throughput section.
@@ -278,9 +282,11 @@ in the run table.
        the scan chains), moved the count between 1,576 and 2,125 without a
        reliable gain, so the top's tree is unchanged. The tree and routing
        stages' hold repair now pads only the ends that miss the margin
-       (``hold_padding 0`` in the top's settings). The rebuilt top of run 17
-       has 372 hold buffers from the repair, and sign-off reads +4.9 ps of
-       hold at FF and +137.6 ps of setup at SS on it (run 22). The partitions keep the padding repair.
+       (``hold_padding 0`` in the top's settings). The top rebuilt with this
+       repair and with the kept delay cell on ``m_axis_tready`` has 372 hold
+       buffers, and sign-off reads +4.9 ps of hold at FF and +137.6 ps of
+       setup at SS on it (run 22). The partitions keep the padding repair.
      - Run 18: cells by endpoint and stage, the bound with ideal clocks, the
        tree trials to the finished layout. Run 17: the top rebuilt with the
-       repair, and its whole sign-off run; flat timing on it (run 22).
+       repair (366 hold buffers) and its whole sign-off run. Run 22: the top
+       with the delay cell, its whole sign-off run and flat timing.

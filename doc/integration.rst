@@ -419,8 +419,8 @@ Known limits
 
 * Back-to-back messages of 384 distinct keys run at 507 entries per 1,000
   cycles in the bench (``test=distinct``). The reference model puts the port
-  bound of this workload at 0.77 entries a cycle, because the busiest tile's
-  single SRAM port needs 1.307 accesses a cycle on average per message at 1.0
+  bound of this workload at 0.73 entries a cycle, because the busiest tile's
+  single SRAM port needs 1.368 accesses a cycle on average per message at 1.0
   entries a cycle. The target of at least 1.0 entries a cycle applies to long
   messages that repeat keys from a pool, which run at 1,196 (``test=workload``).
 * A map held just under the limit runs at 777 entries per 1,000 cycles for the

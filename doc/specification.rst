@@ -73,7 +73,9 @@ clock gates and synchronizers are used only through their wrappers
 (``mfm_sram_256x128``, ``mfm_sram_256x64``, ``mfm_clock_gate``, ``mfm_sync`` and
 ``mfm_reset_sync``). The sign-off configurations are ``signoff/mfm.toml``,
 ``signoff/mfm_ingress.toml`` and ``signoff/mfm_tile.toml``, with the locked
-limits beside them in ``signoff/NAME.limits.toml``.
+limits beside them in ``signoff/NAME.limits.toml``. The sequence-wrap ECO has
+its own, ``signoff/mfm_tile_eco.toml`` and ``signoff/mfm_eco.toml``, which
+include the same locked limits.
 
 
 Clocks and modes
@@ -1060,9 +1062,9 @@ area, with the flops at their scan size.
 
 The floorplan stage counts the cells of the synthesized netlist with every
 flop at the size of its scan twin, before the swap. The tile's 10,583 cells take
-1,787.1 um\ :sup:`2`, about 0.17 um\ :sup:`2` a cell, and the ingress's 28,674
-cells take 6,484.4 um\ :sup:`2`, about 0.23 um\ :sup:`2` a cell, because 44% of
-them are flops (``make tile-floorplan`` and ``make ingress-floorplan``).
+1,787.1 um\ :sup:`2`, about 0.17 um\ :sup:`2` a cell, and the ingress's 28,684
+cells take 6,485.0 um\ :sup:`2`, about 0.23 um\ :sup:`2` a cell, because 44% of
+them are flops (``make tile-floorplan`` and ``make ingress-floorplan``, run 23).
 
 Tile outline
 ------------
@@ -1526,8 +1528,7 @@ between the ingress and the tiles, for ownership, data, order and deadlock
 (``make model``, described in *Protocol models*).
 
 The self-checking top-level testbench is written from this specification and
-the interface by someone other than the RTL's author and is checked against the
-model. Sign-off's bench check runs its twelve runs on the top, and all of them
+the interface, independently of the RTL, and is checked against the model. Sign-off's bench check runs its twelve runs on the top, and all of them
 pass.
 
 ====================== ==================================================================

@@ -117,15 +117,17 @@ bucket, and the placement check would have to follow the order.
 
 The tile was synthesized with the change applied for the run and taken out
 again (``make tile-synth``, two threads). It came to 10,489 cells against
-10,586 as built, with 2,760 registers in both, since the home bucket no longer
-travels with the probe for the end test. The synthesis estimate of the layout
+10,586 as built (both counting the three SRAMs), with 2,760 registers in
+both, since the home bucket no longer travels with the probe for the end
+test. The synthesis estimate of the layout
 meets the 1,250 ps clock with 26 ps to spare against 24 ps as built. Its worst
 path is in the drain sequencer in both. It was not placed or timed further.
 
-The order is also outside what the bank tile may do: the specification's
-Bank tile section fixes linear probing within the bank (the next bucket,
-wrapping within the region). That, not the work on the unit bench and the protocol
-model, is why the triangular order stays out of the design.
+Added after the run: the order is also outside what the bank tile may do.
+The specification's Bank tile section fixes linear probing within the bank
+(the next bucket, wrapping within the region), and says so in as many words
+since this record was first written. That, not the work on the unit bench and
+the protocol model, is why the triangular order stays out of the design.
 
 Within linear probing no scheduling change can reach the target for this
 pool: tile 0's 5,585 accesses for 4,800 entries hold the run to 860 entries
@@ -152,8 +154,9 @@ or with move-reads that reserve only what their row holds.
 Not checked
 -----------
 
-The probe is not in the test command, since that needs a make rule outside
-this work. The triangular order was synthesized but not placed or timed at the
-slow corner, and has not been through the unit bench, the protocol model or
-coverage. Seeds other than 1
-to 8 were not run in the bench.
+At the time of this run the probe was not in the test command. It is now
+(``make port-probe`` and its self-test in ``make check``). The triangular
+order was synthesized but not placed or timed at the slow corner. Its copy
+failed the tile's unit bench, as said above, and was not run through the
+protocol model or coverage. Seeds other than 1 to 8 were not run in the
+bench.

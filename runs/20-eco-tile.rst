@@ -15,7 +15,8 @@ Gate-level plan
 The patched tile was synthesized with the same script (``make
 eco-tile-synth``). Its compare cones came out at 81 and 75 cells against 47
 and 48 in the base synthesis, and the rest of its netlist differed throughout
-(10,461 cells against 10,586, with a new critical path in the drain
+(10,461 cells against 10,586, both counting the three SRAMs, so 10,458
+and 10,583 logic cells, with a new critical path in the drain
 sequencer), so the new netlist serves as the reference and nothing is copied
 from it.
 
@@ -38,7 +39,7 @@ low-bit equality is 15 XNOR2 cells, three AND5 and an AND3; ``D & ~E`` is an
 XNOR2 of the top bits and a NOR2. That is 23 cells a slot, and one more for
 slot 0's hit AND. Before the layout was touched, the patched cones were
 evaluated against the serial rule on 8,612 vectors (every edge case of the
-brief, random pairs, and each ``a`` against ``a ^ 0x8000``) with no mismatch.
+new rule, random pairs, and each ``a`` against ``a ^ 0x8000``) with no mismatch.
 
 A first plan fed ``D`` into the chain as its carry-in through a MAJ cell at
 bit 0 (chain greater-or-equal when the top bits differ, then an XOR with
@@ -100,7 +101,7 @@ hold FF, the flow's own report   +7.1 ps         +7.1 ps
 decision through slot 0 compare  +120.2 ps       +38.0 ps
 ===============================  ==============  ==============
 
-The base figure through the compare was read in a laypnr session on the base
+The base figure through the compare was read in a router session on the base
 database with the sign-off SS parasitics (``report_checks -through
 _11428_/Y``). The replace decision stays within the cycle. Its worst path
 to the SRAMs' write enable, from ``build/eco/mfm_tile/reports/eco_decision.txt``
@@ -133,7 +134,7 @@ Equivalence
 -----------
 
 ``make eco-tile-equivalence`` proves the routed ECO netlist equal to the
-patched RTL (eqcheck, scan outputs taken off, ``scan_en`` at 0, the base
+patched RTL (the equivalence checker, scan outputs taken off, ``scan_en`` at 0, the base
 synthesis's hints): ``EQUIVALENT (exit 0)`` in 42 s. To see the proof
 discriminate, the unchanged base netlist was run against the same reference
 and job, and came out ``NOT-EQUIVALENT (exit 1)``, with the SRAMs' write enable
