@@ -95,6 +95,19 @@ port-probe-selftest: $(BUILD)/probe/bad_mask/Vmfm_port_probe
 	  echo "FAIL port-probe-selftest: the probe passed a broken bucket mask"; exit 1; fi
 	@echo "PASS port-probe-selftest: $$(grep -m1 '^BENCH FAIL' $(BUILD)/probe/bad_mask/near_limit.log)"
 
+# reference model's port report: 400 messages of each workload at one entry
+# a cycle, and the near-limit workload under other probe schemes
+port_report_sources = rtl/mfm_pkg.sv model/mfm_model_pkg.sv model/mfm_model_report.sv
+
+$(BUILD)/port-report/Vmfm_model_report: $(port_report_sources)
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module mfm_model_report --Mdir $(@D) -o Vmfm_model_report $(port_report_sources) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+.PHONY: port-report
+port-report: $(BUILD)/port-report/Vmfm_model_report
+	@$< > $(BUILD)/port-report/report.log 2>&1 || (tail -20 $(BUILD)/port-report/report.log; exit 1)
+	@grep -v '^- ' $(BUILD)/port-report/report.log
+
 # layout flow, from its own library
 FLOW_THREADS ?= 6
 include flow/flow.mk

@@ -678,8 +678,8 @@ two messages of 2,400 entries with keys from a pool of 383. The specification's
 1.0 entries a cycle applies to it as well.
 
 The reference model counts these accesses, recirculation included, and its
-port report runs 400 messages of each of the three workloads at 1.0 entries a
-cycle, with window hits counted as reads. Above a count of 368 the model
+port report (``make port-report``) runs 400 messages of each of the three
+workloads at 1.0 entries a cycle, with window hits counted as reads. Above a count of 368 the model
 sends lane entries as replace-only probes and probes a miss again as a normal
 insert, as the map controller does. The testbench measures the entry rate. It
 prints each figure as the entries accepted per 1,000 cycles from the first to
