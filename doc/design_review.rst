@@ -232,7 +232,9 @@ in the run table.
        ``test=workload`` at 1,257, but it leaves the linear probing that
        the specification fixes for the bank tile (section Bank tile).
        Slot fingerprints keep linear probing but add a table of 2,048
-       flops a tile, and were judged in the model only. Within linear
+       flops a tile, which alone would raise the tile's starting
+       utilization from 54.0% to 61.6% inside its fixed outline, and were
+       judged in the model only. Within linear
        probing, tile 0's 5,585 accesses bound seed 1 at 860. Open.
      - The port probe's hash, bucket and placement checks on every run, the
        port report's near-limit workload, and ``test=near_limit`` (run 16).

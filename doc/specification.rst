@@ -835,8 +835,13 @@ key, and bring the busiest tile to 0.648 on average and 0.808 at most, for
 Neither is in the design. The bank tile probes linearly, to the next bucket
 and wrapping within the region, as `Bank tile`_ fixes it, so the triangular
 order is outside what the tile may do. Fingerprints keep linear probing, but they are a new table with a
-search of it ahead of the grant, a change of the tile's architecture, and
-were not taken on the signed-off base. Within linear probing the bank queues
+search of it ahead of the grant, a change of the tile's architecture. Their
+2,048 flops alone take 746.5 um\ :sup:`2` at the scan flop's size (1.35 x
+0.27 um), which would raise the tile's starting utilization from 54.0% to
+at least 61.6% inside its outline (9,815.5 um\ :sup:`2` of core for
+1,787.1 um\ :sup:`2` of cells and 3,511.2 um\ :sup:`2` of SRAMs, see `Cell
+area`_), against the 54% target, and the die outline is fixed. They were
+not taken on the signed-off base. Within linear probing the bank queues
 are already at the largest accepted depth (``BANK_QUEUE_DEPTH``, 6 entries,
 see `Levels and names`_), and tile 0's port is busy in 90% of the span, so no
 change of scheduling can lift seed 1 past 0.86 entries a cycle. The

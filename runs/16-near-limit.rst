@@ -137,7 +137,11 @@ per 1,000 cycles with its port never idle, and the bank queues are already at
 Slot fingerprints would let a probe pass over a bucket whose occupied slots
 cannot hold its key. They need a new table beside the occupancy bitmap and a
 search of it ahead of the grant, which is structure, and were judged in the
-model only.
+model only. Added after the run: the 2,048 flops of 4-bit fingerprints take
+746.5 um\ :sup:`2` at the scan flop's size, and would raise the tile's
+starting utilization from 54.0% to at least 61.6% inside its outline
+(9,815.5 um\ :sup:`2` of core, from the floorplan stage's log), against the
+target of 54%.
 
 The distinct-key rate
 ---------------------
