@@ -265,7 +265,8 @@ in the run table.
        partitions' constraints and sign-off configurations carry the split.
        Fixed.
      - ``make port-budgets`` on the routed top, both modes at SS and FF,
-       every group within its budget (closest: lanes, 23.8 ps left), and
+       every group within its budget (closest: lanes, 23.8 ps left in run 17
+       and 24.8 ps on the final top of runs 22 and 23), and
        ``make port-budgets-selftest``, which fails on a table with the
        request bus cut to 300 ps and the result bus missing (run 17).
    * - C4

@@ -9,8 +9,9 @@ the fabric on its south edge. The routed block is 334.098 x 222.75 um. The
 ports, formats and registers are specified in *Dosso-MFM interface*.
 
 Every figure below names the run that measured it. The sign-off and flat
-figures of the base design and of the ECO come from the release run, run 22
-of *Runs*, whose layouts are those of run 17.
+figures of the base design and of the ECO come from the release run, run 23
+of *Runs*, which built every level from an empty build folder. Run 22 gave
+the same layouts and figures.
 
 
 Instantiation
@@ -68,21 +69,21 @@ synthesis, ASAP7 LVT at SS) and 12 SRAM macros. All cells are LVT.
    :widths: 16 42 42
 
    * - part
-     - cells (first synthesis)
+     - cells at synthesis (sign-off's count, run 23)
      - outline at placement
    * - ``mfm_tile``, 4 instances
-     - about 10,600, 2,760 flops and 17 clock gates, with 2 x
+     - 10,583, 2,760 flops and 17 clock gates, with 2 x
        ``fakeram_256x128`` and 1 x ``fakeram_256x64``
      - core 115.8 x 84.8 um, die about 118 x 87 um, set by the SRAM height
    * - ``mfm_ingress``
-     - about 28,700, 12,770 flops
+     - 28,684, 12,767 flops
      - core 57.5 x 218.2 um, a strip over the full height
    * - top, its own
-     - about 14,900, 8,025 flops
+     - 14,929, 8,029 flops
      - spine 46.6 um high, east strip 23.3 um wide, a 4.3 um column of port
        buffers west of the ingress, channels 4.3 and 4.5 um
    * - ``mfm``
-     - about 86,000
+     - 85,945
      - die 334.1 x 222.75 um (3:2)
 
 The tiles stand in two rows with the spine between them, the ingress strip on
@@ -91,8 +92,8 @@ edges are drawn in *Dosso-MFM specification*, section Floorplan.
 
 In the signed-off layouts the worst setup slack at SS is +137.6 ps in the top,
 +38.0 ps in the ingress and +128.7 ps in the tile, and the worst hold slack at
-FF is +4.9, +3.7 and +7.3 ps (run 22). Timed flat across both levels, the
-block has +38.0 ps of setup and +4.9 ps of hold (run 22).
+FF is +4.9, +3.7 and +7.3 ps (run 23). Timed flat across both levels, the
+block has +38.0 ps of setup and +4.9 ps of hold (run 23).
 
 
 Clocks
@@ -112,15 +113,15 @@ arrival at its clock pin plus the latency in its timing view.
 clock      insertion delay       skew           limit        where
 =========  ====================  =============  ===========  =====================
 ``clk``    329.8 to 383.1 ps     53.3 ps        595 ps,      top finishing check,
-                                                100 ps       run 22, base and ECO
+                                                100 ps       run 23, base and ECO
 ``fclk``   251.2 to 263.0 ps     11.8 ps        595 ps,      top finishing check,
-                                                100 ps       run 22, base and ECO
+                                                100 ps       run 23, base and ECO
 =========  ====================  =============  ===========  =====================
 
 A neighbour that balances to the middle of the ``clk`` window (about 356 ps)
 is within 27 ps of every register of the block. The tile's own tree has a
 latency of 162.2 ps and the ingress's 279.5 ps at SS (sign-off clocks, run
-22), and the top reaches the tiles' clock pins 179.6 to 199.6 ps and the
+23), and the top reaches the tiles' clock pins 179.6 to 199.6 ps and the
 ingress's 86.7 ps after the entry.
 
 
@@ -212,10 +213,8 @@ domain and at most 1,000 flops long.
 ============================ ========== =========== =================================
 bits                         chains of  chains      flops a chain
 ============================ ========== =========== =================================
-``[6k +: 6]`` for tile *k*   tiles      6 each      459 or 460
-``[24 +: 14]``               ingress    14          818 or 819 with the first rehash
-                                                    buffer, about 912 with the
-                                                    24-entry buffer now built
+``[6k +: 6]`` for tile *k*   tiles      6 each      460
+``[24 +: 14]``               ingress    14          911 or 912
 ``[38 +: 10]``               top        10 on       785 or 786
                                         ``clk``
 ``[48]``                     top        1 on        169
@@ -244,12 +243,12 @@ in all.
 ===============  ===========  =====  ====================
 level            static drop  limit  where
 ===============  ===========  =====  ====================
-``mfm``          1.18%        2%     sign-off ir, run 22
-``mfm_tile``     0.34%        1%     sign-off ir, run 22
-``mfm_ingress``  0.21%        1%     sign-off ir, run 22
+``mfm``          1.18%        2%     sign-off ir, run 23
+``mfm_tile``     0.34%        1%     sign-off ir, run 23
+``mfm_ingress``  0.21%        1%     sign-off ir, run 23
 ===============  ===========  =====  ====================
 
-These drops and the power behind them (83.5 mW on ``test=workload``, run 22)
+These drops and the power behind them (83.5 mW on ``test=workload``, run 23)
 are estimates, because the SRAMs are taken as 3 mW for each of the eight
 256 x 128 macros and 2 mW for each of the four 256 x 64 macros.
 
@@ -347,7 +346,7 @@ How these compare with the assembled top is in *Dosso-MFM specification*,
 section Partition boundaries. ``make port-budgets`` times the routed top with
 the partitions' views, both modes at SS and FF, and holds every partition pin
 to these figures. Every group is within its budget, the lanes closest with
-23.8 ps left at SS (run 17). The ECO keeps the tile's ports and budgets.
+24.8 ps left at SS and the ingress's scan inputs next with 27.6 ps (run 23). The ECO keeps the tile's ports and budgets.
 
 
 Estimates
@@ -393,7 +392,7 @@ are in ``build/handoff/eco/``, next to the base design's in
 ``build/handoff/base/``.
 
 Flat timing of the ECO design, on the sign-off netlists and parasitics of the
-ECO tile, the ingress and the ECO top (``make eco-flat-timing``, run 22):
+ECO tile, the ingress and the ECO top (``make eco-flat-timing``, run 23):
 
 =====  ======  ==========  =========
 mode   corner  setup (ps)  hold (ps)
@@ -409,7 +408,7 @@ netlists (``make eco-scan-sim-tile``, ``eco-scan-sim-ingress``,
 ``eco-scan-sim-top``, ``eco-xcheck-netlist``).
 
 The ECO tile's and the ECO top's whole sign-off runs pass (SIGNOFF PASS for
-``mfm_tile_eco`` and ``mfm_eco``, run 22). The ECO tile reads +60.1 ps of setup
+``mfm_tile_eco`` and ``mfm_eco``, run 23). The ECO tile reads +60.1 ps of setup
 at SS and +7.3 ps of hold at FF; the ECO top reads the base top's +137.6 and
 +4.9 ps.
 
@@ -418,18 +417,21 @@ Known limits
 ============
 
 * Back-to-back messages of 384 distinct keys run at 507 entries per 1,000
-  cycles in the bench (``test=distinct``). The reference model puts the port
+  cycles in the bench (``test=distinct``, run 23). The reference model's port
+  report (``make port-report``) puts the port
   bound of this workload at 0.73 entries a cycle, because the busiest tile's
   single SRAM port needs 1.368 accesses a cycle on average per message at 1.0
   entries a cycle. The target of at least 1.0 entries a cycle applies to long
-  messages that repeat keys from a pool, which run at 1,196 (``test=workload``).
+  messages that repeat keys from a pool, which run at 1,196 (``test=workload``,
+  run 23).
 * A map held just under the limit runs at 777 entries per 1,000 cycles for the
-  bench's first pool of 383 keys (``test=near_limit``, seed 1) and at 1,049 on
-  average over seeds 1 to 8. The rate is bound by one bank's SRAM port when
+  bench's first pool of 383 keys (``test=near_limit``, seed 1, run 23) and at
+  1,049 on average over seeds 1 to 8 (run 16). The rate is bound by one bank's SRAM port when
   that bank is nearly full (113 of its 128 slots in the first pool), because
   that pool's home buckets crowd together and linear probing leaves its
   entries 3.90 buckets from home on average (*Dosso-MFM specification*,
-  throughput section).
+  throughput section). Linear probing is part of the tile's definition, and
+  within it that pool allows at most 860.
 * When a map overflows, which new keys are left out is free, because the lanes
   race.
 * A context's next map waits at the lanes until the previous map on that

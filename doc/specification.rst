@@ -40,19 +40,19 @@ drain assembler and the register block.
      - ``mfm``
      - 1
      - 10,000 of its own
-     - about 14,900 of its own, 8,025 flops
+     - 14,929 of its own, 8,029 flops (run 23)
      - none
    * - ingress partition
      - ``mfm_ingress``
      - ``u_ingress``
      - 22,000
-     - about 28,700, 12,770 flops
+     - 28,684, 12,767 flops (run 23)
      - none
    * - bank tile partition
      - ``mfm_tile``
      - ``u_tile0`` to ``u_tile3``
      - 20,000 each
-     - about 10,600 each, 2,760 flops, 17 clock gates
+     - 10,583 each, 2,760 flops, 17 clock gates (run 23)
      - 2 x ``fakeram_256x128``, 1 x ``fakeram_256x64``
 
 The measured counts are from the first synthesis (ASAP7 LVT, SS), before clock
@@ -1270,9 +1270,10 @@ the partitions' tree latencies to within 20 ps. As a first estimate we planned
 about 250 ps of insertion inside a partition and 345 ps in the top trunk. The
 parser and the host writer balance against the same targets on the same spine.
 
-The tile's tree (run 07) has a latency of 167 to 179 ps, well under the 250 ps
-planned. Its register clock arrivals spread by 41 ps at the slow corner and
-27 ps at the fast one, within the 80 ps limit. The tree uses a double-width,
+The tile's first tree (run 07) had a latency of 167 to 179 ps, well under the
+250 ps planned, and its register clock arrivals spread by 41 ps at the slow
+corner. On the signed-off tile the registers' mean arrival is 162.2 ps at SS
+and the skew that sign-off reads is 17.0 ps, within the 80 ps limit (run 23). The tree uses a double-width,
 double-spacing rule on M5 and M6 for its upper half.
 
 No partition clock tree uses M7, because M7 over a partition is the top's only
@@ -1317,21 +1318,20 @@ flops than that (run 06), so the ingress has 14 chains and the top 10 on
 ================ ============ ======================= ================================
 level            chains       top ``scan_in`` bits    flops a chain, measured
 ================ ============ ======================= ================================
-``u_tile0``      6            ``[5:0]``               459 or 460
-``u_tile1``      6            ``[11:6]``              459 or 460
-``u_tile2``      6            ``[17:12]``             459 or 460
-``u_tile3``      6            ``[23:18]``             459 or 460
-``u_ingress``    14           ``[37:24]``             818 or 819 with the 16-entry
-                                                      rehash buffer
+``u_tile0``      6            ``[5:0]``               460
+``u_tile1``      6            ``[11:6]``              460
+``u_tile2``      6            ``[17:12]``             460
+``u_tile3``      6            ``[23:18]``             460
+``u_ingress``    14           ``[37:24]``             911 or 912
 top, ``clk``     10           ``[47:38]``             785 or 786
 top, ``fclk``    1            ``[48]``                169
 ================ ============ ======================= ================================
 
 Tile *k* uses bits ``[6k +: 6]``, the ingress ``[24 +: 14]``, the top's ``clk``
 chains ``[38 +: 10]`` and its ``fclk`` chain bit 48, 49 bits in all.
-``scan_out`` uses the same bit numbers. The ingress chains were measured before
-the rehash buffer grew to 24 entries. Its 12,770 flops over 14 chains come to
-about 912 a chain, still under the limit.
+``scan_out`` uses the same bit numbers. The chain lengths are those of the
+scan shift check on the signed-off netlists (run 23). The ingress's 12,767
+flops over 14 chains come to 911 or 912 a chain, under the limit.
 
 Each enabled register bank goes through ``mfm_clock_gate``, with ``scan_en`` on
 its test enable. The SRAM wrappers hold the macros' chip enable low in
@@ -1383,10 +1383,9 @@ arrival of the partition's own registers. Up to placement the clock is ideal
 and the mean is the clock edge itself. The clock tree stage reads the
 constraints again once the tree is built, and so do routing, finishing and the
 views, so that from then on each delay counts from the register whose clock
-arrives nearest the mean. After routing, that mean is 170.3 ps in the tile and
-239.1 ps in the ingress at SS (``make tile-final`` and ``make
-ingress-final``). The top's tree is balanced against these latencies, which the
-timing views carry.
+arrives nearest the mean. On the routed partitions sign-off reads that mean
+at 162.2 ps in the tile and 279.5 ps in the ingress at SS (run 23). The top's
+tree is balanced against these latencies, which the timing views carry.
 
 A spine input comes from a register in the top: a spine stage, a credit
 register of the return router, a register of the drain path or the core reset's
@@ -1436,7 +1435,8 @@ needs between the pin and the next mean edge. The partition's mean edge in the
 top is the late clock arrival at its clock pin plus its own mean given above.
 The partition's own part is checked by its sign-off run against the same
 budgets, so the two parts add up to the period less the uncertainty. The
-figures are at SS, in ``func`` and in ``shift``, on the routed top of run 17.
+figures are at SS, in ``func`` and in ``shift``, on the routed top of run 23,
+whose layout is that of run 22.
 
 ``mfm_tile``:
 
@@ -1444,14 +1444,14 @@ figures are at SS, in ``func`` and in ``shift``, on the routed top of run 17.
 ports                                         dir.   ``func``  ``shift`` top,      top,
                                                                          ``func``  ``shift``
 ============================================= ====== ========= ========= ========= =========
-request bus, ``req_*`` but ``req_credit``     in     500 ps    4,000 ps  379.9 ps  297.4 ps
-``req_credit``                                out    500 ps    4,000 ps  203.6 ps  201.2 ps
-return bus, ``ret_*`` but the two credits     out    500 ps    4,000 ps  162.3 ps  159.9 ps
-``ret_drain_credit``, ``ret_move_credit``     in     500 ps    4,000 ps  241.8 ps  244.2 ps
-result bus, ``res_*``                         out    500 ps    4,000 ps  210.1 ps  207.7 ps
-``rst_n``                                     in     500 ps    5,000 ps  467.1 ps  4,493.3 ps
-``scan_in``                                   in     800 ps    5,000 ps  641.3 ps  4,125.1 ps
-``scan_out``                                  out    800 ps    5,000 ps  527.1 ps  4,043.3 ps
+request bus, ``req_*`` but ``req_credit``     in     500 ps    4,000 ps  363.6 ps  280.2 ps
+``req_credit``                                out    500 ps    4,000 ps  191.1 ps  189.2 ps
+return bus, ``ret_*`` but the two credits     out    500 ps    4,000 ps  156.3 ps  154.4 ps
+``ret_drain_credit``, ``ret_move_credit``     in     500 ps    4,000 ps  238.8 ps  240.6 ps
+result bus, ``res_*``                         out    500 ps    4,000 ps  204.9 ps  203.1 ps
+``rst_n``                                     in     500 ps    5,000 ps  448.0 ps  4,465.8 ps
+``scan_in``                                   in     800 ps    5,000 ps  648.1 ps  4,133.6 ps
+``scan_out``                                  out    800 ps    5,000 ps  530.8 ps  4,045.4 ps
 ``scan_en``, ``test_mode``                    in     held at 0 held at 1
 ============================================= ====== ========= ========= ========= =========
 
@@ -1461,26 +1461,27 @@ result bus, ``res_*``                         out    500 ps    4,000 ps  210.1 p
 ports                                         dir.   ``func``  ``shift`` top,      top,
                                                                          ``func``  ``shift``
 ============================================= ====== ========= ========= ========= =========
-``laneN_valid``, ``laneN_data``               in     640 ps    5,000 ps  616.2 ps  4,064.4 ps
-``laneN_ready``                               out    600 ps    5,000 ps  559.1 ps  4,010.9 ps
-``desc_valid``, ``desc_data``                 in     600 ps    5,000 ps  557.5 ps  4,055.7 ps
-``desc_ready``                                out    550 ps    5,000 ps  506.8 ps  4,008.6 ps
-request buses, ``reqN_*`` but ``reqN_credit`` out    500 ps    4,000 ps  167.7 ps  151.0 ps
-``reqN_credit``                               in     500 ps    4,000 ps  209.1 ps  225.9 ps
-result buses, ``resN_*``                      in     500 ps    4,000 ps  240.7 ps  257.4 ps
-move bus, ``mv_*``                            in     500 ps    4,000 ps  288.6 ps  180.2 ps
-``drn_valid``, ``drn_ctx``, ``drn_overflow``  out    500 ps    4,000 ps  265.3 ps  248.5 ps
-``drn_done``                                  in     500 ps    4,000 ps  413.2 ps  430.0 ps
-``rst_n``                                     in     500 ps    5,000 ps  454.8 ps  4,495.4 ps
-``scan_in``                                   in     800 ps    5,000 ps  746.3 ps  4,244.5 ps
-``scan_out``                                  out    800 ps    5,000 ps  602.6 ps  4,104.4 ps
+``laneN_valid``, ``laneN_data``               in     640 ps    5,000 ps  615.2 ps  4,064.9 ps
+``laneN_ready``                               out    600 ps    5,000 ps  559.7 ps  4,010.0 ps
+``desc_valid``, ``desc_data``                 in     600 ps    5,000 ps  556.8 ps  4,056.5 ps
+``desc_ready``                                out    550 ps    5,000 ps  507.5 ps  4,007.8 ps
+request buses, ``reqN_*`` but ``reqN_credit`` out    500 ps    4,000 ps  172.9 ps  156.8 ps
+``reqN_credit``                               in     500 ps    4,000 ps  193.1 ps  209.2 ps
+result buses, ``resN_*``                      in     500 ps    4,000 ps  230.2 ps  246.3 ps
+move bus, ``mv_*``                            in     500 ps    4,000 ps  259.3 ps  168.0 ps
+``drn_valid``, ``drn_ctx``, ``drn_overflow``  out    500 ps    4,000 ps  289.6 ps  273.5 ps
+``drn_done``                                  in     500 ps    4,000 ps  392.0 ps  408.1 ps
+``rst_n``                                     in     500 ps    5,000 ps  433.3 ps  4,465.4 ps
+``scan_in``                                   in     800 ps    5,000 ps  772.4 ps  4,272.1 ps
+``scan_out``                                  out    800 ps    5,000 ps  623.0 ps  4,123.3 ps
 ``scan_en``, ``test_mode``                    in     held at 0 held at 1
 ============================================= ====== ========= ========= ========= =========
 
 Every group is within its budget at SS and at FF in both modes. The closest
-are the lanes, with 23.8 ps left (``lane3_data[92]``), the tile's core reset
-with 32.9 ps, the descriptors with 42.5 ps and the ingress's scan inputs with
-53.7 ps, all in ``func`` at SS. The core reset comes closest among the spine
+are the lanes, with 24.8 ps left (``lane3_data[92]``), the ingress's scan
+inputs with 27.6 ps (``scan_in[0]``), the lane readies with 40.3 ps, the
+descriptors and their ready with 42.5 to 43.2 ps and the tile's core reset
+with 52.0 ps, all in ``func`` at SS. The core reset comes closest among the spine
 ports because one register drives it to all five partitions. In ``shift``
 parts of the spine are quiet: the request and move buses have no arrival, and
 the return and request buses are captured nowhere, since the clock gates hold

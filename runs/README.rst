@@ -32,6 +32,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 20   mfm_tile     ECO sign-off, record  +51.5     0         +7.0       -         0    -              `20-eco-tile.rst`_
 21   mfm          ECO sign-off, levels  +71.6     0         +6.8       -         0    -              `21-eco-top.rst`_
 22   all levels   release, sign-off     +38.0     0         +3.7       -         0    -              `22-release.rst`_
+23   all levels   release, empty build  +38.0     0         +3.7       -         0    -              `23-release-clean.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -56,3 +57,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _20-eco-tile.rst: 20-eco-tile.rst
 .. _21-eco-top.rst: 21-eco-top.rst
 .. _22-release.rst: 22-release.rst
+.. _23-release-clean.rst: 23-release-clean.rst
