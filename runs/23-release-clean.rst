@@ -108,7 +108,12 @@ Recorded figures
 ``runs/signoff.csv`` still held the top's figures from run 17's first
 whole run (setup +133.8 ps, hold +3.4 ps, which ``record`` accepts within
 its 2% of the period). The top and the ECO top were therefore run whole
-once more on this run's layouts with ``--record``, one after the other.
+once more on this run's layouts with ``--record``, one after the other, from
+07:12 to 07:38. Both gave SIGNOFF PASS (28 and 29 checks passed, ``record``
+not applicable while it records), and the file now holds, for both, setup
++137.6 ps, hold +4.9 ps, 3,871.98 um\ :sup:`2` of cells, 345,082 um of wire
+and 83.49 and 83.52 mW. The other three configurations' rows already equalled
+this run's figures.
 
 Continuous integration
 ----------------------
