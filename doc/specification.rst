@@ -689,7 +689,9 @@ run through the model in the order the ports took them. The port probe, a top
 that wraps the bench and samples the design from outside it
 (``model/mfm_port_probe.sv``), prints each tile's SRAM port use by kind and
 its results, the lane words at the bank arbiters by what held them, and the
-rehash engine's cycles.
+rehash engine's cycles. In the table below the model's figures come from
+``make port-report`` and the bench's from sign-off's bench check in run 23,
+except the mean over seeds 1 to 8, which run 16 measured.
 
 .. list-table:: Port occupancy and throughput
    :header-rows: 1
@@ -1517,8 +1519,8 @@ level and stage                          worst setup slack     source
 ======================================== ===================== =====================
 tile, detailed placement                 +166 ps               run 04
 tile, after its clock tree               +148 ps, hold +6 ps   run 07
-ingress, detailed placement              about +78 ps          placed flow
-top, detailed placement                  about +292 ps         placed flow
+ingress, detailed placement              +73.1 ps              run 11
+top, detailed placement                  +297.7 ps             run 11
 ======================================== ===================== =====================
 
 
