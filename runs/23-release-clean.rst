@@ -120,7 +120,8 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit 3db491d, with an empty HOME, ran
 ``make check`` beside the release run and ended in ``CHECK PASS`` after 28
-minutes.
+minutes. On commit efc0ac0, with the renewed figures and ``make
+port-report``, it ended in ``CHECK PASS`` after 25 minutes.
 
 Not run
 -------
