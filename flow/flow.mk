@@ -47,7 +47,7 @@ global_place_inputs = $(BUILD)/$(1)/floorplan.odb $(flow_common) $(call level_se
 place_inputs = $(BUILD)/$(1)/global_place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/stages/place.tcl
 cts_inputs = $(BUILD)/$(1)/place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
-  flow/$(1)/clock.tcl flow/common/clock_insertion.tcl flow/stages/cts.tcl
+  flow/$(1)/clock.tcl flow/common/clock_insertion.tcl $(wildcard flow/$(1)/scan_order.tcl) flow/stages/cts.tcl
 constraints_inputs = $(BUILD)/$(1)/global_place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/stages/constraints.tcl $(constraints_tool_inputs)
 route_inputs = $(BUILD)/$(1)/cts.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) flow/stages/route.tcl

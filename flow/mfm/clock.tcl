@@ -41,3 +41,7 @@ set ready_hold [insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -net [$ready_net 
 set_dont_use $hold_cells
 set_dont_touch $ready_hold
 puts "clock: [get_full_name $ready_hold] delays m_axis_tready behind [$ready_buffer getName]"
+
+# Shift paths between gated branches took about half of the top's hold
+# cells, so the chains take their order from the tree.
+source flow/mfm/scan_order.tcl

@@ -1,0 +1,175 @@
+# Scan order from the clock tree. Each chain keeps its flops, but they
+# follow each other by clock gate, from the gate with the latest mean
+# arrival to the one with the earliest, and within a gate by leaf of the
+# tree, from the earliest leaf to the latest. A shift path between two
+# gates then launches from the first gate's latest leaf into the next
+# gate's earliest. The caller has built the tree, taken the derates off and
+# estimated the parasitics.
+
+# The next flop on a chain from a net, through any buffers and inverter
+# pairs that repair put in: {flop buffers}
+proc next_on_chain {net} {
+  set queue [list [list $net {}]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net buffers
+    set queue [lrange $queue 1 end]
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "SI"} { return [list [$pin getInst] $buffers] }
+    }
+    if {[llength $buffers] >= 6} continue
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] || [[$pin getMTerm] getName] ne "A"} continue
+      set inst [$pin getInst]
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [llength [$inst getITerms]] > 4 || [$output getNet] eq "NULL"} continue
+      lappend queue [list [$output getNet] [concat $buffers [list $inst]]]
+    }
+  }
+  return [list "" {}]
+}
+
+# the input pin on the way from a chain's last flop to its scan_out port
+proc scan_out_tail {bit} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$bit\]"] getNet]
+  set tail ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+    if {$driver eq ""} break
+    if {[[$driver getMTerm] getName] eq "QN"} { return $tail }
+    set tail [[$driver getInst] findITerm A]
+    if {$tail eq "NULL"} break
+    set net [$tail getNet]
+  }
+  error "scan order: no buffer path from a flop to scan_out\[$bit\]"
+}
+
+proc first_stage {inst} {
+  global synchronizer_first_stages
+  foreach pattern $synchronizer_first_stages {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+# the clock gate, or the clock port, behind a register's clock pin
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return [$driver getName] }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Hold is checked at the fast corner, whose arrivals are the earliest.
+proc clock_arrival {flop} {
+  get_property [get_pins [$flop getName]/CLK] arrival_min_rise
+}
+
+# {mean arrival, flops} of a list of flops
+proc arrival_entry {flops} {
+  set total 0.0
+  foreach flop $flops { set total [expr {$total + [clock_arrival $flop]}] }
+  list [expr {$total / [llength $flops]}] $flops
+}
+
+set reordered 0
+set moved_pins 0
+set removed_buffers 0
+dict for {source bits} $scan_chains {
+  foreach bit $bits {
+
+    # the chain as stitched, with the buffers between its flops
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set chain {}
+    set chain_buffers {}
+    while {1} {
+      lassign [next_on_chain $net] flop buffers
+      if {$flop eq ""} break
+      if {[llength $chain]} {
+        lappend chain_buffers {*}$buffers
+      } else {
+        set first_net [[$flop findITerm SI] getNet]
+      }
+      lappend chain $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    set tail [scan_out_tail $bit]
+    if {![llength $chain] || [$tail getNet] ne $net} {
+      error "scan order: chain $bit does not run from scan_in to scan_out"
+    }
+
+    # gates by mean arrival, latest first, and their leaves earliest first
+    set gates {}
+    foreach flop $chain {
+      dict lappend gates [clock_branch $flop] $flop
+    }
+    set gate_entries {}
+    dict for {gate flops} $gates {
+      set leaves {}
+      foreach flop $flops {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+      }
+      set leaf_entries [lmap {leaf leaf_flops} $leaves { arrival_entry $leaf_flops }]
+      set gate_order {}
+      foreach entry [lsort -real -increasing -index 0 $leaf_entries] { lappend gate_order {*}[lindex $entry 1] }
+      lappend gate_entries [list [lindex [arrival_entry $flops] 0] $gate_order]
+    }
+    set order {}
+    foreach entry [lsort -real -decreasing -index 0 $gate_entries] { lappend order {*}[lindex $entry 1] }
+    if {[llength $order] != [llength $chain]} { error "scan order: chain $bit lost flops" }
+
+    # A chain never ends on a synchronizer's first stage.
+    set index [expr {[llength $order] - 1}]
+    while {$index >= 0 && [first_stage [lindex $order $index]]} { incr index -1 }
+    if {$index >= 0 && $index < [llength $order] - 1} {
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+
+    # scan_in to the first flop, each QN to the next SI, the last QN to the
+    # scan_out path
+    set net $first_net
+    foreach flop $order {
+      set pin [$flop findITerm SI]
+      if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+        incr moved_pins
+      }
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {[$tail getNet] ne $net} {
+      $tail disconnect
+      $tail connect $net
+      incr moved_pins
+    }
+
+    # buffers and inverters that served only the old order
+    set sweep 1
+    while {$sweep} {
+      set sweep 0
+      set kept {}
+      foreach buffer $chain_buffers {
+        set output [[$buffer findITerm Y] getNet]
+        if {[llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+          lappend kept $buffer
+          continue
+        }
+        foreach pin [$buffer getITerms] { if {[$pin getNet] ne "NULL"} { $pin disconnect } }
+        odb::dbNet_destroy $output
+        odb::dbInst_destroy $buffer
+        incr removed_buffers
+        set sweep 1
+      }
+      set chain_buffers $kept
+    }
+    incr reordered
+  }
+}
+puts "scan order: $reordered chains in order of clock arrival, $moved_pins scan inputs moved, $removed_buffers buffers removed"
