@@ -42,6 +42,31 @@ set_dont_use $hold_cells
 set_dont_touch $ready_hold
 puts "clock: [get_full_name $ready_hold] delays m_axis_tready behind [$ready_buffer getName]"
 
+# The spine return registers sit between the tiles' registers and the
+# return FIFO entries, but the builder clocked them after both (about 40 ps
+# after the tiles' registers at FF), so each tile output needed hold cells.
+# Their gates move up one level of the tree, which leaves them between the
+# two.
+if {![llength [get_cells -quiet g_spine*.u_return.u_data_gate.u_cell]]} { error "clock: no spine return gates" }
+foreach gate [get_cells -quiet g_spine*.u_return.u_data_gate.u_cell] {
+  set inst [$block findInst [get_full_name $gate]]
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  set driver ""
+  foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} { error "clock: [get_full_name $gate] is not behind a tree buffer" }
+  set upper [[$driver findITerm A] getNet]
+  set old_name [$net getName]
+  $pin disconnect
+  $pin connect $upper
+  if {[llength [$net getITerms]] == 1} {
+    foreach other [$driver getITerms] { if {[$other getNet] ne "NULL"} { $other disconnect } }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+  }
+  puts "clock: [get_full_name $gate] moved from $old_name to [$upper getName]"
+}
+
 # Shift paths between gated branches took about half of the top's hold
 # cells, so the chains take their order from the tree.
 source flow/mfm/scan_order.tcl

@@ -1,7 +1,7 @@
-# Scan order from the clock tree. Each chain keeps its flops, but they
-# follow each other by clock gate, from the gate with the latest mean
-# arrival to the one with the earliest, and within a gate by leaf of the
-# tree, from the earliest leaf to the latest. A shift path between two
+# Scan order from the clock tree. Each chain keeps its flops and its last
+# flop, but the others follow each other by clock gate, from the gate with
+# the latest mean arrival to the one with the earliest, and within a gate by
+# leaf of the tree, from the earliest leaf to the latest. A shift path between two
 # gates then launches from the first gate's latest leaf into the next
 # gate's earliest. The caller has built the tree, taken the derates off and
 # estimated the parasitics.
@@ -26,30 +26,6 @@ proc next_on_chain {net} {
     }
   }
   return [list "" {}]
-}
-
-# the input pin on the way from a chain's last flop to its scan_out port
-proc scan_out_tail {bit} {
-  set net [[[ord::get_db_block] findBTerm "scan_out\[$bit\]"] getNet]
-  set tail ""
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
-    if {$driver eq ""} break
-    if {[[$driver getMTerm] getName] eq "QN"} { return $tail }
-    set tail [[$driver getInst] findITerm A]
-    if {$tail eq "NULL"} break
-    set net [$tail getNet]
-  }
-  error "scan order: no buffer path from a flop to scan_out\[$bit\]"
-}
-
-proc first_stage {inst} {
-  global synchronizer_first_stages
-  foreach pattern $synchronizer_first_stages {
-    if {[string match $pattern [$inst getName]]} { return 1 }
-  }
-  return 0
 }
 
 # the clock gate, or the clock port, behind a register's clock pin
@@ -89,21 +65,34 @@ dict for {source bits} $scan_chains {
     set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
     set chain {}
     set chain_buffers {}
+    set inversions 0
     while {1} {
       lassign [next_on_chain $net] flop buffers
       if {$flop eq ""} break
       if {[llength $chain]} {
         lappend chain_buffers {*}$buffers
+        foreach buffer $buffers {
+          if {[string match INV* [[$buffer getMaster] getName]]} { incr inversions }
+        }
       } else {
         set first_net [[$flop findITerm SI] getNet]
       }
       lappend chain $flop
       set net [[$flop findITerm QN] getNet]
     }
-    set tail [scan_out_tail $bit]
-    if {![llength $chain] || [$tail getNet] ne $net} {
-      error "scan order: chain $bit does not run from scan_in to scan_out"
+    if {[llength $chain] < 2} { error "scan order: chain $bit has [llength $chain] flops from scan_in" }
+
+    # Each flop inverts once, and the new order joins the flops directly,
+    # so the buffers and inverters between them must not invert on the
+    # whole, or the chain would change its polarity.
+    if {$inversions % 2} {
+      error "scan order: chain $bit inverts $inversions times between its flops"
     }
+
+    # The last flop stays last, since its way to scan_out may share cells
+    # with its logic, and it ends on no synchronizer's first stage.
+    set last_flop [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
 
     # gates by mean arrival, latest first, and their leaves earliest first
     set gates {}
@@ -125,17 +114,9 @@ dict for {source bits} $scan_chains {
     foreach entry [lsort -real -decreasing -index 0 $gate_entries] { lappend order {*}[lindex $entry 1] }
     if {[llength $order] != [llength $chain]} { error "scan order: chain $bit lost flops" }
 
-    # A chain never ends on a synchronizer's first stage.
-    set index [expr {[llength $order] - 1}]
-    while {$index >= 0 && [first_stage [lindex $order $index]]} { incr index -1 }
-    if {$index >= 0 && $index < [llength $order] - 1} {
-      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-    }
-
-    # scan_in to the first flop, each QN to the next SI, the last QN to the
-    # scan_out path
+    # scan_in to the first flop, and each QN to the next SI
     set net $first_net
-    foreach flop $order {
+    foreach flop [concat $order [list $last_flop]] {
       set pin [$flop findITerm SI]
       if {[$pin getNet] ne $net} {
         $pin disconnect
@@ -143,11 +124,6 @@ dict for {source bits} $scan_chains {
         incr moved_pins
       }
       set net [[$flop findITerm QN] getNet]
-    }
-    if {[$tail getNet] ne $net} {
-      $tail disconnect
-      $tail connect $net
-      incr moved_pins
     }
 
     # buffers and inverters that served only the old order
