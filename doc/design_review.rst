@@ -280,16 +280,20 @@ in the run table.
        The repair also pads ends that already meet its 5 ps margin. On global
        routes 32 ends missed it, and 1,181 cells went in.
      - low
-     - Partly fixed, and open at the tree. The tree builder's settings, and
-       clock gates copied next to their registers (by location, and along
-       the scan chains), moved the count between 1,576 and 2,125 without a
-       reliable gain, so the top's tree is unchanged. The tree and routing
-       stages' hold repair now pads only the ends that miss the margin
-       (``hold_padding 0`` in the top's settings). The top rebuilt with this
-       repair and with the kept delay cell on ``m_axis_tready`` has 372 hold
-       buffers, and sign-off reads +4.9 ps of hold at FF and +137.6 ps of
-       setup at SS on it (run 22). The partitions keep the padding repair.
-     - Run 18: cells by endpoint and stage, the bound with ideal clocks, the
-       tree trials to the finished layout. Run 17: the top rebuilt with the
-       repair (366 hold buffers) and its whole sign-off run. Run 22: the top
-       with the delay cell, its whole sign-off run and flat timing.
+     - Partly fixed. The tree builder's settings, and clock gates copied
+       next to their registers (by location, and along the scan chains),
+       moved the count between 1,576 and 2,125 without a reliable gain. The
+       tree and routing stages' hold repair now pads only the ends that miss
+       the margin (``hold_padding 0`` in the top's settings), which left 372
+       hold buffers (run 23). The top's clock stage then orders its scan
+       chains by the tree's arrivals and hangs the spine return gates one
+       tree level higher, which leaves 187 hold buffers and +4.0 ps of hold
+       at FF at sign-off (run 24). The rest pad the fclk ports' paths into
+       the AHB registers, the move FIFO entries, the spine registers and
+       scan inputs, and the row stays in the pending list.
+     - Run 18: cells by endpoint and stage, the bound with ideal clocks,
+       the tree trials to the finished layout. Run 24: cells by endpoint
+       on the release layout, the scan order and gate trials. Run 17:
+       the top rebuilt with the repair (366 hold buffers) and its whole
+       sign-off run. Run 22: the top with the delay cell, its whole
+       sign-off run and flat timing.

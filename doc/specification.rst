@@ -1312,6 +1312,14 @@ domain and hold at most 1,000 flops each. They are stitched by
 location after the first global placement. In the RTL all ``scan_out`` bits are
 tied to 0.
 
+The top's chains are ordered again once its clock tree is built, because a
+shift path between two clock gates' branches needs hold cells unless it
+launches from the later branch. Each chain keeps its flops and its last flop,
+and the others run gate by gate from the latest mean clock arrival to the
+earliest, and within a gate leaf by leaf from the earliest to the latest. The
+chain lengths below do not change, and the scan shift test, which simulates
+the netlist, needs only the lengths.
+
 The first plan had 8 chains in the ingress and 4 ``clk`` chains in the top,
 which hold at most 8,000 and 4,000 flops. The built ingress and top have more
 flops than that (run 06), so the ingress has 14 chains and the top 10 on

@@ -33,6 +33,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 21   mfm          ECO sign-off, levels  +71.6     0         +6.8       -         0    -              `21-eco-top.rst`_
 22   all levels   release, sign-off     +38.0     0         +3.7       -         0    -              `22-release.rst`_
 23   all levels   release, empty build  +38.0     0         +3.7       -         0    -              `23-release-clean.rst`_
+24   mfm          route, hold trials    +142.8    0         +5.3       -         -    -              `24-top-hold-tree.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -58,3 +59,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _21-eco-top.rst: 21-eco-top.rst
 .. _22-release.rst: 22-release.rst
 .. _23-release-clean.rst: 23-release-clean.rst
+.. _24-top-hold-tree.rst: 24-top-hold-tree.rst
