@@ -34,6 +34,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 22   all levels   release, sign-off     +38.0     0         +3.7       -         0    -              `22-release.rst`_
 23   all levels   release, empty build  +38.0     0         +3.7       -         0    -              `23-release-clean.rst`_
 24   mfm          route, hold trials    +142.8    0         +5.3       -         -    -              `24-top-hold-tree.rst`_
+25   all levels   sign-off, record      +38.0     0         +2.6       -         0    -              `25-top-hold-signoff.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -60,3 +61,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _22-release.rst: 22-release.rst
 .. _23-release-clean.rst: 23-release-clean.rst
 .. _24-top-hold-tree.rst: 24-top-hold-tree.rst
+.. _25-top-hold-signoff.rst: 25-top-hold-signoff.rst

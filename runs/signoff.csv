@@ -3,36 +3,36 @@ mfm,bench_cycles,10729
 mfm,bench_distinct_entries_per_kcycle,507
 mfm,bench_entries_per_kcycle,1196
 mfm,bench_near_limit_entries_per_kcycle,777
-mfm,cell_area_um2,3871.98
+mfm,cell_area_um2,3859.91
 mfm,core_area_um2,73222.2
 mfm,die_area_um2,74420.3
 mfm,excepted_endpoints,208
 mfm,exceptions,15
-mfm,hold_slack_ns,0.004855
+mfm,hold_slack_ns,0.003986
 mfm,max_delays_ns,11.25
 mfm,period_ns,1.25
-mfm,power_mw,83.4922
-mfm,setup_slack_ns,0.137638
+mfm,power_mw,83.5079
+mfm,setup_slack_ns,0.138699
 mfm,synth_cells,14929
 mfm,timed_endpoints,36285
-mfm,wire_length_um,345082
+mfm,wire_length_um,357379
 mfm_eco,bench_cycles,10729
 mfm_eco,bench_distinct_entries_per_kcycle,507
 mfm_eco,bench_entries_per_kcycle,1196
 mfm_eco,bench_near_limit_entries_per_kcycle,777
-mfm_eco,cell_area_um2,3871.98
+mfm_eco,cell_area_um2,3859.91
 mfm_eco,core_area_um2,73222.2
 mfm_eco,die_area_um2,74420.3
 mfm_eco,excepted_endpoints,208
 mfm_eco,exceptions,15
-mfm_eco,hold_slack_ns,0.004855
+mfm_eco,hold_slack_ns,0.003986
 mfm_eco,max_delays_ns,11.25
 mfm_eco,period_ns,1.25
-mfm_eco,power_mw,83.5239
-mfm_eco,setup_slack_ns,0.137638
+mfm_eco,power_mw,83.5396
+mfm_eco,setup_slack_ns,0.138699
 mfm_eco,synth_cells,14929
 mfm_eco,timed_endpoints,36285
-mfm_eco,wire_length_um,345082
+mfm_eco,wire_length_um,357379
 mfm_ingress,bench_cycles,10729
 mfm_ingress,bench_distinct_entries_per_kcycle,507
 mfm_ingress,bench_entries_per_kcycle,1196
