@@ -234,10 +234,14 @@ in the run table.
        Slot fingerprints keep linear probing but add a table of 2,048
        flops a tile, which alone would raise the tile's starting
        utilization from 54.0% to 61.6% inside its fixed outline, and were
-       judged in the model only. Within linear
-       probing, tile 0's 5,585 accesses bound seed 1 at 860. Open.
+       judged in the model only. Probes that share the rows passing
+       the macros while they wait miss when each looks only for its own
+       key (at most 978 with seed 1) and need a 384-flop table for more
+       (run 26). Within linear probing and with no table added, tile 0's
+       5,585 accesses bound seed 1 at 860. Open after three attempts.
      - The port probe's hash, bucket and placement checks on every run, the
-       port report's near-limit workload, and ``test=near_limit`` (run 16).
+       port report's near-limit workload, and ``test=near_limit`` (runs 16
+       and 26).
    * - C2
      - The distinct-key figure is 507 against a port bound of 730 in the
        model's port report. The rehash engine, not the SRAM port, bounds it.

@@ -688,7 +688,7 @@ distinct keys, 2 near the limit). With each figure it prints the same entries
 run through the model in the order the ports took them. The port probe, a top
 that wraps the bench and samples the design from outside it
 (``model/mfm_port_probe.sv``), prints each tile's SRAM port use by kind and
-its results, the lane words at the bank arbiters by what held them, and the
+its results, the reads that probes waiting in the tile could have shared, the lane words at the bank arbiters by what held them, and the
 rehash engine's cycles. In the table below the model's figures come from
 ``make port-report`` and the bench's from sign-off's bench check in run 23,
 except the mean over seeds 1 to 8, which run 16 measured.
@@ -846,8 +846,21 @@ area`_), against the 54% target, and the die outline is fixed. They were
 not taken on the signed-off base. Within linear probing the bank queues
 are already at the largest accepted depth (``BANK_QUEUE_DEPTH``, 6 entries,
 see `Levels and names`_), and tile 0's port is busy in 90% of the span, so no
-change of scheduling can lift seed 1 past 0.86 entries a cycle. The
-near-limit target stays open.
+change of scheduling can lift seed 1 past 0.86 entries a cycle.
+
+A third way keeps linear probing: probes that wait in the tile's FIFO compare
+the rows of other probes' chains as they pass the macros, and skip them when
+their turn comes. The port probe measures it on the design as built (two
+lines a tile, ``shared-read bound`` and ``own-key snoop``). If each FIFO entry
+only looks for its own key, and a probe whose key went by reads just that row
+before its write, tile 0 still needs 4,910 accesses for seed 1's 4,800
+entries, at most 0.978 entries a cycle with its port never idle, so this
+misses. If each entry also marks the buckets of its chain that it saw without
+its key, the bound is 3,841 accesses, but that is a mask of 64 bits in each
+of the six entries, a table of 384 flops with a search ahead of the grant,
+which alone would raise the tile's starting utilization to at least 55.4%.
+Neither is in the design. The near-limit target stays open, with 777 at
+seed 1 as its best figure.
 
 Distinct keys
 -------------

@@ -286,6 +286,110 @@ module mfm_port_probe;
   `MFM_TB_COUNT_PORT(3, tb.dut.u_tile3)
 
   // ---------------------------------------------------------------------
+  // Bound on reads shared between probes in flight together. A probe's read
+  // of a row counts as shareable when any access of the tile had that row at
+  // the macros after the probe entered the tile's input FIFO, so that a probe
+  // waiting in the FIFO could have compared the row as it went by. No row is
+  // kept for later, and the saved reads would shorten the waits that make the
+  // sharing, so the figure bounds any scheme of probes riding along with
+  // others from above.
+
+  longint share_reads[BANKS];
+  longint share_seen[BANKS];
+  longint share_reads_at_last[BANKS];
+  longint share_seen_at_last[BANKS];
+  longint share_row_cycle[BANKS][256];
+  longint share_push_cycle[BANKS][logic [KEY_W+TAG_W:0]];
+
+  // Narrower: a probe whose own key went by at the macros while it waited
+  // would need only the read of that row, so its later reads count as saved.
+  longint snoop_saved[BANKS];
+  longint snoop_probes[BANKS];
+  longint snoop_saved_at_last[BANKS];
+  longint snoop_probes_at_last[BANKS];
+  bit     snoop_hit[BANKS][logic [KEY_W+TAG_W:0]];
+
+  // the row of the region that holds the key now, or -1
+  function automatic int key_row(input int tile, input logic ctx, input logic region, input logic [1:0] size,
+                                 input logic [5:0] home, input logic [KEY_W-1:0] key, input logic [TAG_W-1:0] tag);
+    logic [1:0]       slots;
+    logic [KEY_W-1:0] keys[2];
+    logic [TAG_W-1:0] tags[2];
+    int               buckets;
+    logic [7:0]       row;
+    buckets = 8 << size;
+    for (int step = 0; step < buckets; step++) begin
+      row = {ctx, region, 6'((int'(home) + step) % buckets)};
+      tile_row(tile, row, slots, keys, tags);
+      for (int slot = 0; slot < 2; slot++) begin
+        if (slots[slot] && keys[slot] == key && tags[slot] == tag) begin
+          return int'(row);
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void share_access(input int tile, input logic push, input logic [1:0] push_op,
+                                       input logic push_ctx, input logic [KEY_W-1:0] push_key,
+                                       input logic [TAG_W-1:0] push_tag, input logic enable, input logic write,
+                                       input logic [ROW_W-1:0] address, input logic probe_read,
+                                       input logic recirculation_read, input logic owner_ctx,
+                                       input logic [KEY_W-1:0] owner_key, input logic [TAG_W-1:0] owner_tag,
+                                       input logic owner_region, input logic [1:0] owner_size,
+                                       input logic [5:0] owner_bucket);
+    logic [KEY_W+TAG_W:0] owner;
+    int                   row;
+    if (probe_read || recirculation_read) begin
+      owner = {owner_ctx, owner_tag, owner_key};
+      if (!share_push_cycle[tile].exists(owner)) begin
+        fail($sformatf("tile %0d read for key %h, which no request brought in", tile, owner_key));
+      end
+      if (probe_read) begin
+        row = key_row(tile, owner_ctx, owner_region, owner_size, owner_bucket, owner_key, owner_tag);
+        snoop_hit[tile][owner] = row >= 0 && share_row_cycle[tile][row] > share_push_cycle[tile][owner];
+        if (port_counting && snoop_hit[tile][owner]) begin
+          snoop_probes[tile]++;
+        end
+      end
+      if (port_counting) begin
+        share_reads[tile]++;
+        if (share_row_cycle[tile][address] > share_push_cycle[tile][owner]) begin
+          share_seen[tile]++;
+        end
+        if (recirculation_read && snoop_hit[tile].exists(owner) && snoop_hit[tile][owner]) begin
+          snoop_saved[tile]++;
+        end
+      end
+    end
+    if (enable) begin
+      share_row_cycle[tile][address] = longint'(tb.cycle);
+    end
+    if (push && (push_op == OP_INSERT || push_op == OP_MOVE_INSERT)) begin
+      share_push_cycle[tile][{push_ctx, push_tag, push_key}] = longint'(tb.cycle);
+    end
+  endfunction
+
+  `define MFM_TB_SHARE(TILE, PATH) \
+    always @(posedge tb.clk) begin \
+      if (tb.powered && tb.rst_n && !tb.test_mode) begin \
+        share_access(TILE, PATH.push, PATH.req_op, PATH.req_ctx, PATH.req_key, PATH.req_tag, PATH.sram_enable, \
+                     PATH.sram_write, PATH.sram_address, \
+                     PATH.sram_enable & ~PATH.sram_write & ~PATH.override & PATH.grant_probe, \
+                     PATH.sram_enable & ~PATH.sram_write & PATH.override & PATH.d_recirculate, \
+                     PATH.override ? PATH.d_request.ctx : PATH.head.ctx, \
+                     PATH.override ? PATH.d_request.key : PATH.head.key, \
+                     PATH.override ? PATH.d_request.tag : PATH.head.tag, PATH.head.region, PATH.head.size, \
+                     PATH.head.bucket); \
+      end \
+    end
+
+  `MFM_TB_SHARE(0, tb.dut.u_tile0)
+  `MFM_TB_SHARE(1, tb.dut.u_tile1)
+  `MFM_TB_SHARE(2, tb.dut.u_tile2)
+  `MFM_TB_SHARE(3, tb.dut.u_tile3)
+
+  // ---------------------------------------------------------------------
   // Lane words at the bank arbiters, by what holds each one
 
   typedef enum int {
@@ -445,6 +549,12 @@ module mfm_port_probe;
         end
       end
       $display("%s", line);
+      $display("PORT %s shared-read bound tile %0d: %0d of %0d probe and recirculation reads had their row at the macros after the probe came in; %0d accesses without them",
+               name, tile, share_seen_at_last[tile], share_reads_at_last[tile],
+               accesses - share_seen_at_last[tile]);
+      $display("PORT %s own-key snoop tile %0d: %0d probes saw their key's row go by before their first read, %0d recirculation reads saved; %0d accesses without them",
+               name, tile, snoop_probes_at_last[tile], snoop_saved_at_last[tile],
+               accesses - snoop_saved_at_last[tile]);
     end
     line = $sformatf("PORT %s lane-cycles at the arbiters:", name);
     for (int kind = 0; kind < LANE_KINDS; kind++) begin
@@ -475,6 +585,10 @@ module mfm_port_probe;
       port_results_at_last = port_results;
       lane_waits_at_last = lane_waits;
       engine_waits_at_last = engine_waits;
+      share_reads_at_last = share_reads;
+      share_seen_at_last = share_seen;
+      snoop_saved_at_last = snoop_saved;
+      snoop_probes_at_last = snoop_probes;
     end
   end
 

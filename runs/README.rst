@@ -35,6 +35,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 23   all levels   release, empty build  +38.0     0         +3.7       -         0    -              `23-release-clean.rst`_
 24   mfm          route, hold trials    +142.8    0         +5.3       -         -    -              `24-top-hold-tree.rst`_
 25   all levels   sign-off, record      +38.0     0         +2.6       -         0    -              `25-top-hold-signoff.rst`_
+26   mfm          port probe, sharing   -         -         -          -         -    -              `26-near-limit-sharing.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -62,3 +63,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _23-release-clean.rst: 23-release-clean.rst
 .. _24-top-hold-tree.rst: 24-top-hold-tree.rst
 .. _25-top-hold-signoff.rst: 25-top-hold-signoff.rst
+.. _26-near-limit-sharing.rst: 26-near-limit-sharing.rst
