@@ -236,15 +236,32 @@ port-budgets-selftest: $(port_budget_inputs) tests/cases/port_budgets_tight.txt
 function: $(addprefix function-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-# The test command: what every landing must pass.
+# The test command: what every landing must pass. Five groups that share
+# no build folder run side by side, each one step at a time: the benches
+# (four compile threads), the function checks of each level
+# (CHECK_SIGNOFF_THREADS each, mostly single simulations) and the flow
+# through global placement with the checks on its results (FLOW_THREADS).
+CHECK_SIGNOFF_THREADS ?= 3
 check:
 	$(MAKE) tools-check
-	$(MAKE) unit latency port-probe port-probe-selftest eco-bench eco-bench-selftest
-	$(MAKE) function
-	$(MAKE) ci-flow
-	$(MAKE) early vt-share selftest
-	$(MAKE) scan-sim-tile scan-sim-selftest xcheck xcheck-selftest
+	$(MAKE) -j5 --output-sync=recurse check-benches $(addprefix check-function-,$(LEVELS)) check-flow
 	@echo "CHECK PASS"
+
+check-benches:
+	$(MAKE) -j1 unit latency port-probe port-probe-selftest eco-bench eco-bench-selftest
+
+define check_function_target
+check-function-$(1):
+	$$(MAKE) -j1 function-$(1) SIGNOFF_THREADS=$$(CHECK_SIGNOFF_THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_function_target,$(level))))
+
+check-flow:
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 early vt-share selftest
+	$(MAKE) -j1 scan-sim-tile scan-sim-selftest xcheck xcheck-selftest
+
+.PHONY: check check-benches check-flow $(addprefix check-function-,$(LEVELS))
 
 # Hand-off views of every level, base and ECO, under build/handoff: the
 # finished layouts and netlists, the views, the parasitics of each level's
