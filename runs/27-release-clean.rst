@@ -82,6 +82,14 @@ ECO's:
     flat shift slow: setup 5284.5 ps, hold 23.2 ps, 0 pins of loaded nets without parasitics
     flat shift fast: setup 5585.4 ps, hold 6.8 ps, 0 pins of loaded nets without parasitics
 
+  The flat hold slack at FF, +2.6 ps in ``func``, is on the top's scan
+  input ``scan_in[46]`` into the stream slice's flop ``skid_beat[48]`` (its
+  scan input). The port's minimum delay of 0 counts from the mean clock
+  arrival (197.9 ps at FF), the flop's clock arrives at 240.3 ps, and an
+  input buffer and one HB2 cell carry the data to 256.9 ps against 254.4 ps
+  required. The next two, +4.0 and +4.5 ps, run from spine return
+  registers into the return FIFOs' entries, where the tree's reconvergence
+  pessimism takes back 15.3 ps;
 * port budgets at every partition pin in both modes at SS and FF, least
   margin 25.3 ps (``lane3_data[92]`` of the ingress, ``func`` at SS); the
   self-test failed on its tightened table;
@@ -101,7 +109,6 @@ Not run
 
 The DRC deck of the sign-off command runs on a sample of each die's windows.
 Power and IR drop rest on the SRAMs' typical-only views and are estimates.
-The path of the flat hold slack at FF (+2.6 ps) was not looked up.
 
 Continuous integration
 ----------------------
@@ -119,7 +126,10 @@ grouping applied:
 * five groups (benches; each level's function checks with three threads;
   the flow and its checks): ``CHECK PASS`` in 11 min 10 s, adopted.
 
-Both printed the same 51 ``PASS`` lines as the run in series. A first try
+Both printed the same 51 ``PASS`` lines as the run in series. On a clean
+clone of commit 66d1e87, which holds the five groups, ``.ci/run`` ended in
+``CHECK PASS`` after 11 min 18 s (``FIGURE lane_to_sram_edges 8`` from
+``make latency`` among its lines). A first try
 of the five groups used a pattern rule, which GNU make does not search for
 phony targets, so the function groups did nothing; it was stopped when the
 machine's load showed it, and the groups are now written out for each level.
