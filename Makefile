@@ -158,7 +158,7 @@ selftest:
 # hand-off views. Every step runs; the target fails at the end if any failed.
 SIGNOFF_RUNS := mfm_tile mfm_ingress mfm mfm_tile_eco mfm_eco
 SIGNOFF_CHECKS := scan-sim-tile scan-sim-ingress scan-sim-top xcheck xcheck-netlist flat-timing \
-  port-budgets port-budgets-selftest vt-share
+  port-budgets port-budgets-selftest vt-share tile-check-floorplan ingress-check-floorplan top-check-floorplan
 ECO_SIGNOFF_CHECKS := eco-compare eco-compare-selftest eco-tile-equivalence eco-tile-timing \
   eco-bench eco-bench-selftest eco-scan-sim-tile eco-scan-sim-ingress eco-scan-sim-top \
   eco-xcheck-netlist eco-flat-timing

@@ -287,7 +287,8 @@ def main():
     chained = set()
     chains = []
     def next_flop(net):
-        """The unchained scan flop whose SI the net reaches, through buffers and inverters."""
+        """The unchained scan flop whose SI the net reaches, through buffers and inverters
+        (the repair's rebuffers may be clock inverters or hold buffers)."""
         queue, seen = [net], set()
         while queue:
             current = queue.pop(0)
@@ -298,7 +299,7 @@ def main():
                 if inst in flops and pin == "SI" and inst not in chained:
                     return inst
             for inst, pin in nets[current]["pins"]:
-                if inst in components and pin == "A" and components[inst]["master"].startswith(("BUF", "INV")):
+                if inst in components and pin == "A" and components[inst]["master"].startswith(("BUF", "INV", "CKINV", "HB")):
                     queue.append(net_of(inst, "Y"))
         return None
 

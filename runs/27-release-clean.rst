@@ -110,6 +110,29 @@ Not run
 The DRC deck of the sign-off command runs on a sample of each die's windows.
 Power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
+Floorplan check of every level
+------------------------------
+
+``make signoff`` did not run the floorplan and scan check on the placed
+designs (``flow/check_floorplan.py``), which CI runs on the tile alone. Run
+by hand on this run's placed DEFs, it passed the tile and the top and failed
+the ingress::
+
+  fault: 3846 scan flops are on no chain, such as credit[1]$_DFF_P_
+
+The scan shift test had passed all 14 of the ingress's chains, so the check
+was wrong, not the chains. Its tracer follows a chain from a flop's QN to the
+next SI through cells named ``BUF*`` and ``INV*``, and the placement repair
+had put clock inverters (``CKINVDCx16`` and ``CKINVDCx20``, 16 cells) on the
+ingress's scan paths as rebuffers; on chain ``scan_in[11]``, for example,
+``slot_data[38]`` of rehash entry 11 drives ``rebuffer1323`` (INVx1), which
+drives ``rebuffer1324`` (CKINVDCx20). The tracer now also follows ``CKINV*``
+and ``HB*`` cells. Then every level passes on this run's DEFs (tile 6 chains
+of 460 and 55.0% placed utilization, ingress 14 chains of 911 or 912 and
+55.8%, top its 11 chains of 169 to 786 flops), and the self-test's bad tile
+DEF still fails with 7 faults. ``make signoff`` now runs the check at every
+level among the project's checks.
+
 Continuous integration
 ----------------------
 
