@@ -150,7 +150,20 @@ selftest:
 	  echo "FAIL selftest: the SLVT share check passed a bad DEF"; exit 1; fi
 	@if $(PYTHON) flow/check_floorplan.py --level mfm_tile --def tests/cases/floorplan_bad_tile.def > /dev/null; then \
 	  echo "FAIL selftest: the floorplan check passed a bad DEF"; exit 1; fi
-	@echo "PASS selftest: both checks fail on their bad inputs"
+	@if $(PYTHON) flow/power_breakdown.py --level mfm_tile --run tests/cases/power_breakdown_bad > /dev/null; then \
+	  echo "FAIL selftest: the power breakdown read a run with a broken activity file"; exit 1; fi
+	@echo "PASS selftest: the three scripts fail on their bad inputs"
+
+# Power of every level by group and unit, with the clock gates' and SRAMs'
+# activity, from the whole sign-off runs under build/signoff
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/power_breakdown
+	@for level in $(LEVELS); do \
+	  $(PYTHON) flow/power_breakdown.py --level $$level --run $(BUILD)/signoff/$$level \
+	    > $(BUILD)/power_breakdown/$$level.txt || { cat $(BUILD)/power_breakdown/$$level.txt; exit 1; }; \
+	  head -2 $(BUILD)/power_breakdown/$$level.txt; \
+	done
 
 # Every level from a clean checkout to GDS and views, base and ECO, each
 # level's whole sign-off run on the base and ECO configurations, one at a

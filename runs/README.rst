@@ -37,6 +37,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 25   all levels   sign-off, record      +38.0     0         +2.6       -         0    -              `25-top-hold-signoff.rst`_
 26   mfm          port probe, sharing   -         -         -          -         -    -              `26-near-limit-sharing.rst`_
 27   all levels   release, empty build  +38.0     0         +2.6       -         0    -              `27-release-clean.rst`_
+28   all levels   power breakdown       -         -         -          -         -    -              `28-power-breakdown.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -66,3 +67,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _25-top-hold-signoff.rst: 25-top-hold-signoff.rst
 .. _26-near-limit-sharing.rst: 26-near-limit-sharing.rst
 .. _27-release-clean.rst: 27-release-clean.rst
+.. _28-power-breakdown.rst: 28-power-breakdown.rst
