@@ -1,6 +1,7 @@
 // 256 x 128 single-port SRAM
 module mfm_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         test_mode,
   input  logic         enable,
   input  logic         write,
@@ -9,9 +10,20 @@ module mfm_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  // The macro is clocked only in the cycles that access it, from the same
+  // request as its chip enable. The gate is open in scan shift and test mode.
+  logic macro_clk;
+
+  mfm_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en | test_mode),
+    .gated_clk (macro_clk)
+  );
+
   // The array is kept quiet in test mode, so that scan shift cannot write it.
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable & ~test_mode),
     .we_in   (write),
     .addr_in (address),

@@ -306,6 +306,7 @@ module mfm_tile
   logic                 sched_read;
   logic [ROW_W-1:0]     sched_row;
   logic                 sram_enable;
+  logic                 key_enable;
   logic                 sram_write;
   logic [ROW_W-1:0]     sram_address;
   logic [2*KEY_W-1:0]   sram_key_data;
@@ -322,6 +323,12 @@ module mfm_tile
   assign sram_enable = d_write | d_recirculate & ~recirculate_in_window
                      | ~override & (sched_read | grant_fast_add);
   assign sram_write = d_write | ~override & grant_fast_add;
+
+  // A replace leaves the key row as it is, so the key macro sits out its
+  // write. Every probe still reads the value row, because a write carries
+  // both slots and the macros have no write mask.
+  assign key_enable = d_write & decide_add | d_recirculate & ~recirculate_in_window
+                    | ~override & (sched_read | grant_fast_add);
   assign sram_address = override ? (d_write ? d_row : d_next_row) : sched_row;
   assign sram_key_data = d_write ? decide_key_data : {{KEY_W{1'b0}}, head.key};
   assign sram_value_data = d_write ? decide_value_data : {{VALUE_W{1'b0}}, head.value};
@@ -329,8 +336,9 @@ module mfm_tile
 
   mfm_sram_256x128 u_key_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .enable     (sram_enable),
+    .enable     (key_enable),
     .write      (sram_write),
     .address    (sram_address),
     .write_data (sram_key_data),
@@ -339,6 +347,7 @@ module mfm_tile
 
   mfm_sram_256x128 u_value_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (sram_enable),
     .write      (sram_write),
@@ -349,6 +358,7 @@ module mfm_tile
 
   mfm_sram_256x64 u_meta_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (sram_enable),
     .write      (sram_write),
@@ -508,9 +518,11 @@ module mfm_tile
     end
   end
 
+  // Only an operation that enters the stage loads it. A grant that the
+  // decision's write or recirculation takes over leaves the stage as it is.
   mfm_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (d_probe | grant_move | grant_drain | grant_probe),
+    .enable    (d_recirculate | take_move | take_drain | take_probe),
     .scan_en   (scan_en),
     .gated_clk (r_clk)
   );
