@@ -371,10 +371,11 @@ module mfm_tile
   logic       group_enable [4];
   logic [1:0] probe_lookup;
 
+  // A group is clocked only in a cycle that sets or clears one of its rows.
   for (genvar group = 0; group < 4; group++) begin : g_group_enable
-    assign group_enable[group] = d_probe & d_row[7:6] == 2'(group)
-                               | grant_probe & head_row[7:6] == 2'(group)
-                               | grant_move & move_row[7:6] == 2'(group)
+    assign group_enable[group] = d_write & decide_add & d_row[7:6] == 2'(group)
+                               | take_fast_add & head_row[7:6] == 2'(group)
+                               | take_move & move_row[7:6] == 2'(group)
                                | dispatch_drain & {head.ctx, head.region} == 2'(group);
   end
 
