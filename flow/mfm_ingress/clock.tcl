@@ -7,5 +7,8 @@ set_cts_config -apply_ndr half
 # Skew is bounded, or the tree builder spends it on timing. The top balances
 # against one latency for the whole strip, so the bound is tighter than the
 # tile's: at 50 ps the registers spread over 29 ps, at 20 ps over 16 ps.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# Below the root the tree takes BUFx4f and BUFx6f only. Most of its buffers
+# sit behind clock gates, and with BUFx8 and BUFx12f as well the tree drew
+# about 10% more power on the workload, for about the same skew.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -max_skew 20 -sink_clustering_size 24

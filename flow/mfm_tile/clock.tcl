@@ -6,7 +6,10 @@ set_cts_config -apply_ndr half
 
 # Skew is bounded, or the tree builder spends it on timing; the partition
 # may use 80 ps of the clock's, and routing takes some of it.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# Below the root the tree takes BUFx4f and BUFx6f only. Most of its buffers
+# sit behind clock gates, and with BUFx8 and BUFx12f as well the tree drew
+# about 10% more power on the workload, for about the same skew.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -max_skew 50 -sink_clustering_size 24
 
 # The tree builder gives each SRAM a leaf of its own under the registers'
