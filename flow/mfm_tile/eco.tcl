@@ -3,11 +3,11 @@
 # Each slot's replace compare becomes a serial-number compare by hand, on
 # the routed database. With the top bits equal, new is newer when its low 15
 # bits are greater, and with them different when they are smaller. The base
-# netlist already gives "low bits greater" from a ripple chain, so we keep
-# that chain, drop its top-bit terms, and invert its result when the top
-# bits differ and the low bits are not equal. Low-bit equality is a new
-# 15-bit compare beside the chain, off its critical path. Every other cell
-# keeps its place.
+# netlist already compares the low 15 bits in a ripple chain, slot 1 as
+# "greater" and slot 0 as "not greater", so we keep each chain, replace the
+# stage that adds the top bit, and flip the result when the top bits differ
+# and the low bits are not equal. Low-bit equality is a new 15-bit compare
+# beside the chain, off its critical path. Every other cell keeps its place.
 
 source flow/common/load.tcl
 source flow/common/reports.tcl
@@ -79,17 +79,24 @@ proc remove_gate {name} {
   delete_instance $name
 }
 
-# the base's compare cells that change
-set new_bit_14 _03569_
-set new_bit_15 _03568_
-expect _11378_ INV [list A $new_inverted(14) Y $new_bit_14]
-expect _11377_ INV [list A $new_inverted(15) Y $new_bit_15]
-expect _11427_ AO221 [list A1 $stored_inverted(0,14) A2 $new_bit_14 B1 $new_bit_15 B2 $stored_inverted(0,15) C _03617_ Y _03618_]
-expect _11428_ OA211 [list A1 $stored_inverted(0,15) A2 $new_bit_15 B _03618_ C _03567_ Y _03619_]
-expect _11409_ AO221 [list A1 $stored_inverted(1,15) A2 $new_bit_15 B1 $stored_inverted(1,14) B2 $new_bit_14 C _03599_ Y _03600_]
-expect _11410_ OA21 [list A1 $stored_inverted(1,15) A2 $new_bit_15 B _03600_ Y _03601_]
-foreach net {_03618_ _03600_} {
-  if {[llength [[$block findNet $net] getITerms]] != 2} { error "eco: $net feeds more than its final stage" }
+# The base's compare cells that change. Slot 1's last stage ORs the top
+# bit's term into its chain (low bits greater below bit 14, _03561_), and
+# its final AND3 takes the top bit's "not less" and the slot select
+# (net759). Slot 0 gives "not newer or slot 1 selected" (_03586_) from its
+# chain of "not greater" (_03585_) and the top bits.
+set new_bit_14 _03531_
+set new_bit_15 _03530_
+set stored_bit_14(0) _03566_
+expect _11142_ INV [list A $new_inverted(14) Y $new_bit_14]
+expect _11141_ INV [list A $new_inverted(15) Y $new_bit_15]
+expect _11177_ INV [list A $stored_inverted(0,14) Y $stored_bit_14(0)]
+expect _11174_ AO221 [list A1 $stored_inverted(1,14) A2 $new_bit_14 B1 $stored_inverted(1,15) B2 $new_bit_15 C _03561_ Y _03563_]
+expect remap835 OR2 [list A $stored_inverted(1,15) B $new_bit_15 Y net822]
+expect remap836 AND3 [list A _03563_ B net759 C net822 Y _03564_]
+expect _11178_ OA22 [list A1 _03565_ A2 $new_inverted(15) B1 $stored_bit_14(0) B2 $new_inverted(14) Y _03567_]
+expect _11197_ AO221 [list A1 $new_inverted(15) A2 _03565_ B1 _03567_ B2 _03585_ C net759 Y _03586_]
+foreach net {_03561_ _03563_ net822 _03567_ _03585_} {
+  if {[llength [[$block findNet $net] getITerms]] != 2} { error "eco: $net feeds more than the stage that the ECO replaces" }
 }
 
 # fill comes out so that the new gates find room, and every other cell is
@@ -105,12 +112,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One slot's new compare. The low bits' equality and the top bits'
-# sameness give "flip", and the last chain stage, without its top-bit term,
-# is XORed with it. Slot 0 ANDs the result with its hit in the same gate
-# that it replaces, so the caller passes that gate's other input.
-proc serial_compare {slot last_stage chain_net greater_net final_stage newer_net {hit_net ""}} {
-  global new_inverted stored_inverted new_bit_14
+# One slot's serial-number flip: the low bits' equality and the top bits'
+# sameness give "flip", which inverts the low bits' order.
+proc serial_flip {slot} {
+  global new_inverted stored_inverted
   set name eco_seq
   for {set bit 0} {$bit < 15} {incr bit} {
     add_gate ${name}_equal_${slot}_$bit XNOR2x1 \
@@ -127,19 +132,27 @@ proc serial_compare {slot last_stage chain_net greater_net final_stage newer_net
     C ${name}_equal_${slot}_group2_out Y ${name}_low_equal_${slot}_out]
   add_gate ${name}_top_same_$slot XNOR2x1 [list A $new_inverted(15) B $stored_inverted($slot,15) Y ${name}_top_same_${slot}_out]
   add_gate ${name}_flip_$slot NOR2x1 [list A ${name}_top_same_${slot}_out B ${name}_low_equal_${slot}_out Y ${name}_flip_${slot}_out]
-
-  remove_gate $last_stage
-  add_gate ${name}_greater_$slot AO21x1 [list A1 $stored_inverted($slot,14) A2 $new_bit_14 B $chain_net Y $greater_net]
-  remove_gate $final_stage
-  if {$hit_net eq ""} {
-    add_gate ${name}_newer_$slot XOR2x2 [list A $greater_net B ${name}_flip_${slot}_out Y $newer_net]
-  } else {
-    add_gate ${name}_newer_$slot XOR2x2 [list A $greater_net B ${name}_flip_${slot}_out Y ${name}_newer_${slot}_out]
-    add_gate ${name}_hit_$slot AND2x2 [list A ${name}_newer_${slot}_out B $hit_net Y $newer_net]
-  }
+  return ${name}_flip_${slot}_out
 }
-serial_compare 0 _11427_ _03617_ _03618_ _11428_ _03619_ _03567_
-serial_compare 1 _11409_ _03599_ _03600_ _11410_ _03601_
+
+# slot 1: newer is the low bits' "greater" flipped, taken when slot 1 is
+# selected
+set flip [serial_flip 1]
+remove_gate _11174_
+remove_gate remap835
+remove_gate remap836
+add_gate eco_seq_greater_1 AO21x1 [list A1 $stored_inverted(1,14) A2 $new_bit_14 B _03561_ Y eco_seq_greater_1_out]
+add_gate eco_seq_newer_1 XOR2x2 [list A eco_seq_greater_1_out B $flip Y eco_seq_newer_1_out]
+add_gate eco_seq_hit_1 AND2x2 [list A eco_seq_newer_1_out B net759 Y _03564_]
+
+# slot 0: "not newer" is the low bits' "not greater" flipped, ORed with the
+# select of slot 1 as the base had it
+set flip [serial_flip 0]
+remove_gate _11197_
+remove_gate _11178_
+add_gate eco_seq_not_greater_0 OA21x2 [list A1 $stored_bit_14(0) A2 $new_inverted(14) B _03585_ Y eco_seq_not_greater_0_out]
+add_gate eco_seq_not_newer_0 XOR2x2 [list A eco_seq_not_greater_0_out B $flip Y eco_seq_not_newer_0_out]
+add_gate eco_seq_hit_0 OR2x2 [list A eco_seq_not_newer_0_out B net759 Y _03586_]
 
 # New gates start at the middle of the pins they join, and the legalizer
 # moves them alone, since every base cell is locked.
@@ -212,8 +225,10 @@ if {[worst_slack -min -corner fast] < 0} { lappend faults "hold misses at the fa
 gate slack $faults
 file delete $folder/eco_decision.txt
 foreach slot {0 1} {
-  set last [lindex {eco_seq_hit_0/Y eco_seq_newer_1/Y} $slot]
+  set last eco_seq_hit_$slot/Y
   report_checks -path_delay max -corner slow -through [get_pins $last] -to [get_pins u_*_sram.u_macro/we_in] \
+    -fields {slew cap fanout} -digits 1 >> $folder/eco_decision.txt
+  report_checks -path_delay max -corner slow -through [get_pins $last] -to [get_pins u_*_sram.u_clock_gate.u_cell/ENA] \
     -fields {slew cap fanout} -digits 1 >> $folder/eco_decision.txt
   report_checks -path_delay max -corner slow -through [get_pins $last] -fields {slew cap fanout} -digits 1 >> $folder/eco_decision.txt
   report_checks -path_delay max -corner slow -through [get_pins eco_seq_flip_$slot/Y] -digits 1 >> $folder/eco_decision.txt
