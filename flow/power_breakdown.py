@@ -265,10 +265,11 @@ def main():
 
     gated = sum(gate_registers.values())
     print()
-    print("clock gate                                        enabled  registers")
-    for name in sorted(set(gate_registers) | {gate for gate in macro_clock_pins.values() if gate}):
+    print("clock gate                                        enabled  registers  macros")
+    gate_macros = collections.Counter(gate for gate in macro_clock_pins.values() if gate)
+    for name in sorted(set(gate_registers) | set(gate_macros)):
         share = toggles(f"{name}.GCLK") / toggles(f"{name}.CLK")
-        print(f"{name:<48} {share * 100:7.1f}% {gate_registers[name]:10d}")
+        print(f"{name:<48} {share * 100:7.1f}% {gate_registers[name]:10d} {gate_macros[name]:7d}")
     registers = gated + free_registers
     print()
     if registers:
