@@ -65,14 +65,14 @@ load_ff = 4.0
 [frozen]
 start = "build/mfm_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_11409_", "_11410_", "_11427_", "_11428_"]
-reason = "the last two stages of each slot's sequence compare are replaced by the serial-number stages"
+except = ["_11174_", "_11178_", "_11197_", "remap835", "remap836"]
+reason = "the stages that add the top bit to each slot's sequence compare are replaced by the serial-number stages"
 
-# at most 2% of the base's 10,696 logic cells changed
+# at most 2% of the base's 10,508 logic cells changed
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 213
+max = 210
 
 [[goal]]
 figure = "eco_nets_rerouted"
