@@ -56,7 +56,10 @@ set partition_halo 0.5
 set place_density 0.45
 set setup_margin 10
 set routing_adjustment 0.25
-set hold_margin 5
+# Hold is repaired to 10 ps against the partitions' views. Timed flat, the
+# ingress's request outputs reached the spine registers 3.9 ps sooner than
+# their view gives, and a 5 ps margin left -0.5 ps at FF.
+set hold_margin 10
 
 # Hold repair pads only the ends that miss the margin. Launch and capture
 # share little of the top's tree, so the derates take about 10 ps from every
