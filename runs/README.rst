@@ -38,6 +38,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 26   mfm          port probe, sharing   -         -         -          -         -    -              `26-near-limit-sharing.rst`_
 27   all levels   release, empty build  +38.0     0         +2.6       -         0    -              `27-release-clean.rst`_
 28   all levels   power breakdown       -         -         -          -         -    -              `28-power-breakdown.rst`_
+29   all levels   sign-off, power       +45.1     0         +1.1       -         0    -              `29-power-recovery.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -68,3 +69,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _26-near-limit-sharing.rst: 26-near-limit-sharing.rst
 .. _27-release-clean.rst: 27-release-clean.rst
 .. _28-power-breakdown.rst: 28-power-breakdown.rst
+.. _29-power-recovery.rst: 29-power-recovery.rst
