@@ -9,7 +9,7 @@ show with a failing case. The first review gave R1 to R9, and a second review of
 gave S1 to S4. D1 to D4 are faults found in the built design since, by the
 testbench and the layout flow. C1 and C2 trace the two throughput shortfalls
 to their causes, C3 the port budgets across the partition boundary and C4 the
-top's hold cells. The fixes are part of *Dosso-MFM specification*
+top's hold cells. P1 and P2 come from the power work of release 1.2. The fixes are part of *Dosso-MFM specification*
 and *Dosso-MFM interface*.
 
 Bench runs are named by their plusarg (``test=NAME``), and FIGURE lines are the
@@ -301,3 +301,38 @@ in the run table.
        the top rebuilt with the repair (366 hold buffers) and its whole
        sign-off run. Run 22: the top with the delay cell, its whole
        sign-off run and flat timing.
+   * - P1
+     - The specification's power section and the integration notes said
+       that the SRAMs are taken as 3 and 2 mW per macro. Sign-off's figure
+       holds each macro's own Liberty view as well, 2.35 mW a macro when it
+       is clocked in every cycle, so in release 1.1 each 17.70 mW tile spent
+       15.0 mW in its SRAMs, not 8.
+     - low
+     - Both documents now state the basis as sign-off computes it: the
+       macro's own view (1.345 pJ on each clock edge, 2.157 mW at full
+       rate, and 0.129 mW of leakage) plus the 3 or 2 mW that sign-off adds
+       to each macro, 32 mW for the block. The figures stay marked as
+       estimates, since the SRAM views are typical-only.
+     - Run 28 (sign-off's per-instance power of release 1.1, by group and
+       unit) and runs 29 and 30 (sign-off power of release 1.2 at every level:
+       tile 15.57 mW, ingress 9.08 mW, block 74.89 mW).
+   * - P2
+     - The ingress's worst setup path, lane 1's ``head_data`` into the CRC's
+       ``first_crc`` (+38.0 ps at SS), launches from registers behind the
+       lane's head gate, whose branch reaches the flop 67.7 ps after the CRC
+       registers' branch. The path loses that time to skew between two
+       gated branches, the same cause as the top's hold cells. A new clock
+       gate on a long path could add such a loss.
+     - medium
+     - No clock gate was added in the ingress. Its tree now takes only
+       BUFx4f and BUFx6f below the root, which brings the head gate's branch
+       47.0 ps after the CRC gate's, and the path to +45.1 ps. The new gates
+       are in the tile, in front of the SRAMs and on the occupancy groups,
+       and take their enables from the one-cycle decision. Their enable
+       paths keep +286 ps of setup or more at SS, and each macro is clocked
+       within 12 ps of the tile registers' mean. The ingress's earlier tree
+       cost hold on its request outputs into the spine when timed flat, and
+       the top's hold margin went from 5 to 10 ps for it.
+     - Run 29: the ingress's five worst setup paths with their launch and
+       capture clock arrivals in releases 1.1 and 1.2, the tile's gate
+       enables and macro clocks, and flat timing of the built design.

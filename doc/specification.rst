@@ -52,13 +52,15 @@ drain assembler and the register block.
      - ``mfm_tile``
      - ``u_tile0`` to ``u_tile3``
      - 20,000 each
-     - 10,583 each, 2,760 flops, 17 clock gates (run 23)
+     - 10,388 each, 2,760 flops, 20 clock gates (run 29)
      - 2 x ``fakeram_256x128``, 1 x ``fakeram_256x64``
 
 The measured counts are from the first synthesis (ASAP7 LVT, SS), before clock
 tree and repair. The plan came to about 112,000 cells and 12 SRAM macros. The
-built design has about 4 x 10,600 + 28,700 + 14,900 = 86,000 cells, under the
-estimate because the tiles came out at about half their planned size.
+built design has about 4 x 10,400 + 28,700 + 14,900 = 85,200 cells, under the
+estimate because the tiles came out at about half their planned size. The
+tile's count fell from 10,583 in release 1.1, when its SRAMs and occupancy
+groups got their own clock enables.
 
 The parameter that moves the size most is ``BANK_QUEUE_DEPTH`` in
 ``mfm_ingress``. It was planned at 4 and accepted from 2 to 6, to be set at the
@@ -334,6 +336,23 @@ hold up a rehash.
 
 A probe that hits its home bucket writes two edges after its grant. Its result
 is registered on the result bus at the same edge.
+
+Each macro has its own chip enable and is clocked only in the cycles in which
+it is enabled. A row read, for a probe, a move-read or a drain, enables all
+three macros. A write enables the value and metadata macros, and the key macro
+only when the entry is added, because a replace leaves the key row as it was.
+A probe compares only keys and metadata, but it still reads the value row,
+because the macros have no write mask. A write carries both slots of the row,
+so the slot that is not written must have been read, and whether a probe
+writes is known only in its decision cycle. The clock gate of each macro sits
+in its wrapper and takes the chip enable's own signal as its enable, so the
+one-cycle decision drives both. The gate is open in scan shift and in test
+mode. On ``test=workload`` tile 0's key macro is clocked in 59.5% of the
+cycles and the value and metadata macros in 77.5% (run 29).
+
+The read stage's registers are loaded only by an operation that enters the
+stage. A grant that the decision stage's write or recirculation takes over in
+the same cycle leaves them as they are.
 
 Top
 ---
@@ -1287,8 +1306,8 @@ parser and the host writer balance against the same targets on the same spine.
 
 The tile's first tree (run 07) had a latency of 167 to 179 ps, well under the
 250 ps planned, and its register clock arrivals spread by 41 ps at the slow
-corner. On the signed-off tile the registers' mean arrival is 162.2 ps at SS
-and the skew that sign-off reads is 17.0 ps, within the 80 ps limit (run 23). The tree uses a double-width,
+corner. On the signed-off tile the registers' mean arrival is 179.8 ps at SS
+and the skew that sign-off reads is 13.5 ps, within the 80 ps limit (run 29). The tree uses a double-width,
 double-spacing rule on M5 and M6 for its upper half.
 
 No partition clock tree uses M7, because M7 over a partition is the top's only
@@ -1308,9 +1327,28 @@ top as one load, so the drop there is set by how many M7 straps land on it.
 
 Static IR drop is at most 3% on each rail. Since the drops of the two levels
 add, the limit is shared as 1% inside each partition and 2% in the top. The
-SRAMs are taken as 3 mW for a 256 x 128 macro and 2 mW for a 256 x 64 macro,
-which is 8 mW a tile and 32 mW for the block (estimates). The standard cells'
-power comes from the activity of the throughput run (``test=workload``).
+power behind it is sign-off's figure on the throughput run
+(``test=workload``) at the typical corner, which must be at most 75 mW for the
+block.
+
+Each SRAM counts twice in that figure. The macro's own Liberty view draws
+1.345 pJ of internal power on each edge of its clock pin, 2.157 mW when the
+macro is clocked in every cycle, plus 0.129 mW of leakage. On top of that,
+sign-off adds the 3 mW for a 256 x 128 macro and 2 mW for a 256 x 64 macro
+that the limits assume, whatever the activity, 8 mW a tile and 32 mW for the block.
+In release 1.1, with every macro clocked in every cycle, the three macros of
+a tile came to 15.0 of the tile's 17.7 mW (run 28). The gated macro clocks
+of section Bank tile bring a tile's SRAMs to 13.1 mW (run 29). The SRAM views are
+typical-only, so every power and IR figure is an estimate. The standard
+cells' power comes from the workload's activity on the final netlist.
+
+================  ============  ============  ========================
+level             release 1.1   release 1.2   where
+================  ============  ============  ========================
+``mfm_tile``      17.70 mW      15.57 mW      sign-off power
+``mfm_ingress``   9.25 mW       9.08 mW       sign-off power
+``mfm``, in all   83.51 mW      74.89 mW      sign-off power
+================  ============  ============  ========================
 
 SLVT cells are at most 32% of all cells, and LVT is not restricted. The built
 design uses LVT cells only.
@@ -1358,7 +1396,10 @@ flops over 14 chains come to 911 or 912 a chain, under the limit.
 
 Each enabled register bank goes through ``mfm_clock_gate``, with ``scan_en`` on
 its test enable. The SRAM wrappers hold the macros' chip enable low in
-``test_mode`` so that scan shift cannot write them.
+``test_mode`` so that scan shift cannot write them. Each SRAM wrapper also
+gates its macro's clock through ``mfm_clock_gate``, with ``scan_en`` or
+``test_mode`` on the test enable, so that the macro clock runs in scan shift
+and test mode.
 
 
 Port budgets
@@ -1407,7 +1448,7 @@ and the mean is the clock edge itself. The clock tree stage reads the
 constraints again once the tree is built, and so do routing, finishing and the
 views, so that from then on each delay counts from the register whose clock
 arrives nearest the mean. On the routed partitions sign-off reads that mean
-at 162.2 ps in the tile and 279.5 ps in the ingress at SS (run 23). The top's
+at 179.8 ps in the tile and 268.9 ps in the ingress at SS (run 29). The top's
 tree is balanced against these latencies, which the timing views carry.
 
 A spine input comes from a register in the top: a spine stage, a credit
@@ -1601,9 +1642,10 @@ Surviving mutants
 
 Sign-off's mutant check draws its mutants from the RTL of each level and runs
 each of them through this bench at the top. The draw is fixed. On commit
-0f0df77 the bench caught 26 of 30 at the tile (19 of 20 in control logic), 28
-of 30 at the ingress (20 of 20) and 29 of 30 at the top (20 of 20). We found no
-case for the eight survivors, because none of them changes a map, the order of
+d2abc33, with the tile's own SRAM and occupancy enables of release 1.2, the
+bench caught 26 of 30 at the tile (19 of 20 in control logic), 28 of 30 at
+the ingress (20 of 20) and 29 of 30 at the top (20 of 20). We found no case
+for the eight survivors, because none of them changes a map, the order of
 maps or a register at the top's ports under the traffic that *Dosso-MFM
 interface* allows. The table gives our reasoning for each one. It comes from
 reading the RTL and is not a proof. A survivor that moves only the cycle in
@@ -1638,7 +1680,7 @@ fixes no drain latency.
        outstanding. The previous map's ``tlast`` needs the ``done`` beat of
        every tile, which comes after the sequencer's last row grant has ended
        its busy state.
-   * - tile 27
+   * - tile 28
      - A decision-stage write to the row of a pending move-read is missed for
        buckets 0 to 31 (bit 5 of ``move_row_next`` stuck at 1 in
        ``move_sets``).
@@ -1647,14 +1689,13 @@ fixes no drain latency.
        During the rehash every insert goes to the new region, so no write
        meets a pending move-read row, and buckets 32 to 63 of the old region
        never occur.
-   * - tile 108 (control)
-     - The row data register beside the SRAMs loads in every valid read
-       stage, not only on a read or a forward (``r_read`` stuck at 1 in the
-       clock gate's enable).
-     - The extra loads come with fast-path adds, fast misses and rows without
-       an entry. Only the last of these uses the register, in a return beat
-       with ``has_entry`` clear, and neither the drain assembler nor the
-       rehash buffer takes the fields of such a beat.
+   * - tile 95 (control)
+     - The key SRAM is enabled in every cycle (``~override & (sched_read |
+       grant_fast_add)`` stuck at 1 in ``key_enable``).
+     - The extra accesses are reads whose data no register takes, and
+       replace writes of a key row, which write back the key that the row
+       already holds, since a replace matched that key. Only the macro's
+       power changes.
    * - ingress 4
      - The final flag of rehash buffer slot 5 is never set.
      - A missed entry stored in slot 5 after its map was sealed is probed once
