@@ -9,9 +9,9 @@ the fabric on its south edge. The routed block is 334.098 x 222.75 um. The
 ports, formats and registers are specified in *Dosso-MFM interface*.
 
 Every figure below names the run that measured it. The sign-off and flat
-figures of the base design and of the ECO come from the release run, run 23
-of *Runs*, which built every level from an empty build folder. Run 22 gave
-the same layouts and figures.
+figures of the base design and of the ECO come from the release run of
+release 1.2, run 30 of *Runs*, which built every level from an empty build
+folder. Run 29 gave the same layouts and figures.
 
 
 Instantiation
@@ -61,7 +61,7 @@ strip. Both clocks enter at the northwest corner.
 Size and outline
 ================
 
-The block holds about 86,000 standard cells before clock tree and repair (first
+The block holds about 85,000 standard cells before clock tree and repair (first
 synthesis, ASAP7 LVT at SS) and 12 SRAM macros. All cells are LVT.
 
 .. list-table::
@@ -69,11 +69,11 @@ synthesis, ASAP7 LVT at SS) and 12 SRAM macros. All cells are LVT.
    :widths: 16 42 42
 
    * - part
-     - cells at synthesis (sign-off's count, run 23)
+     - cells at synthesis (sign-off's count, run 30)
      - outline at placement
    * - ``mfm_tile``, 4 instances
-     - 10,583, 2,760 flops and 17 clock gates, with 2 x
-       ``fakeram_256x128`` and 1 x ``fakeram_256x64``
+     - 10,388, 2,760 flops and 20 clock gates (three of them in front of
+       the SRAMs), with 2 x ``fakeram_256x128`` and 1 x ``fakeram_256x64``
      - core 115.8 x 84.8 um, die about 118 x 87 um, set by the SRAM height
    * - ``mfm_ingress``
      - 28,684, 12,767 flops
@@ -83,17 +83,17 @@ synthesis, ASAP7 LVT at SS) and 12 SRAM macros. All cells are LVT.
      - spine 46.6 um high, east strip 23.3 um wide, a 4.3 um column of port
        buffers west of the ingress, channels 4.3 and 4.5 um
    * - ``mfm``
-     - 85,945
+     - 85,165
      - die 334.1 x 222.75 um (3:2)
 
 The tiles stand in two rows with the spine between them, the ingress strip on
 the west side and the top's own strip on the east side. The die and its pin
 edges are drawn in *Dosso-MFM specification*, section Floorplan.
 
-In the signed-off layouts the worst setup slack at SS is +137.6 ps in the top,
-+38.0 ps in the ingress and +128.7 ps in the tile, and the worst hold slack at
-FF is +4.9, +3.7 and +7.3 ps (run 23). Timed flat across both levels, the
-block has +38.0 ps of setup and +4.9 ps of hold (run 23).
+In the signed-off layouts the worst setup slack at SS is +151.7 ps in the top,
++45.1 ps in the ingress and +146.2 ps in the tile, and the worst hold slack at
+FF is +8.2, +1.1 and +6.7 ps (run 30). Timed flat across both levels, the
+block has +45.1 ps of setup and +2.4 ps of hold (run 30).
 
 
 Clocks
@@ -112,17 +112,17 @@ arrival at its clock pin plus the latency in its timing view.
 =========  ====================  =============  ===========  =====================
 clock      insertion delay       skew           limit        where
 =========  ====================  =============  ===========  =====================
-``clk``    329.8 to 383.1 ps     53.3 ps        595 ps,      top finishing check,
-                                                100 ps       run 23, base and ECO
-``fclk``   251.2 to 263.0 ps     11.8 ps        595 ps,      top finishing check,
-                                                100 ps       run 23, base and ECO
+``clk``    341.0 to 389.6 ps     48.5 ps        595 ps,      top finishing check,
+                                                100 ps       run 30, base and ECO
+``fclk``   251.3 to 263.2 ps     11.9 ps        595 ps,      top finishing check,
+                                                100 ps       run 30, base and ECO
 =========  ====================  =============  ===========  =====================
 
-A neighbour that balances to the middle of the ``clk`` window (about 356 ps)
-is within 27 ps of every register of the block. The tile's own tree has a
-latency of 162.2 ps and the ingress's 279.5 ps at SS (sign-off clocks, run
-23), and the top reaches the tiles' clock pins 179.6 to 199.6 ps and the
-ingress's 86.7 ps after the entry.
+A neighbour that balances to the middle of the ``clk`` window (about 365 ps)
+is within 25 ps of every register of the block. The tile's own tree has a
+latency of 179.8 ps and the ingress's 268.9 ps at SS (sign-off clocks, run
+30), and the top reaches the tiles' clock pins 182.9 to 186.6 ps and the
+ingress's 97.1 ps after the entry.
 
 
 Resets
@@ -243,14 +243,18 @@ in all.
 ===============  ===========  =====  ====================
 level            static drop  limit  where
 ===============  ===========  =====  ====================
-``mfm``          1.18%        2%     sign-off ir, run 23
-``mfm_tile``     0.34%        1%     sign-off ir, run 23
-``mfm_ingress``  0.21%        1%     sign-off ir, run 23
+``mfm``          1.03%        2%     sign-off ir, run 30
+``mfm_tile``     0.34%        1%     sign-off ir, run 30
+``mfm_ingress``  0.19%        1%     sign-off ir, run 30
 ===============  ===========  =====  ====================
 
-These drops and the power behind them (83.5 mW on ``test=workload``, run 23)
-are estimates, because the SRAMs are taken as 3 mW for each of the eight
-256 x 128 macros and 2 mW for each of the four 256 x 64 macros.
+These drops and the power behind them (74.89 mW on ``test=workload`` at the
+typical corner, run 30, against 83.51 mW in release 1.1) are estimates. Each SRAM counts with its own
+typical-only Liberty view, which draws 2.157 mW at its clock pin when the
+macro is clocked in every cycle and 0.129 mW of leakage, and sign-off adds
+the limits' 3 mW for each of the eight 256 x 128 macros and 2 mW for
+each of the four 256 x 64 macros on top of it, 32 mW in all. The macros'
+clocks are gated, so their own share follows the cycles that access them.
 
 
 Hand-off views
@@ -346,7 +350,8 @@ How these compare with the assembled top is in *Dosso-MFM specification*,
 section Partition boundaries. ``make port-budgets`` times the routed top with
 the partitions' views, both modes at SS and FF, and holds every partition pin
 to these figures. Every group is within its budget, the lanes closest with
-24.8 ps left at SS and the ingress's scan inputs next with 27.6 ps (run 23). The ECO keeps the tile's ports and budgets.
+33.4 ps left at SS and the lane readies next with 42.0 ps (run 30). The ECO
+keeps the tile's ports and budgets.
 
 
 Estimates
@@ -358,8 +363,8 @@ rest on it and are estimates:
 
 * every setup and hold slack on a path into or out of an SRAM, at every level,
   flat included, and the partitions' and top's Liberty views of such paths;
-* the power of every level (the SRAMs at 3 and 2 mW each) and the static IR
-  drop that follows from it.
+* the power of every level (each SRAM by its own view, plus 3 or 2 mW
+  added to each macro) and the static IR drop that follows from it.
 
 The clock figures, the port budgets and the slack of the paths between the
 levels do not rest on it.
@@ -392,15 +397,15 @@ are in ``build/handoff/eco/``, next to the base design's in
 ``build/handoff/base/``.
 
 Flat timing of the ECO design, on the sign-off netlists and parasitics of the
-ECO tile, the ingress and the ECO top (``make eco-flat-timing``, run 23):
+ECO tile, the ingress and the ECO top (``make eco-flat-timing``, run 30):
 
 =====  ======  ==========  =========
 mode   corner  setup (ps)  hold (ps)
 =====  ======  ==========  =========
-func   slow    +38.0       +10.1
-func   fast    +369.5      +4.9
-shift  slow    +5,274.4    +23.2
-shift  fast    +5,580.8    +5.0
+func   slow    +45.1       +17.5
+func   fast    +366.6      +2.4
+shift  slow    +5,273.4    +17.5
+shift  fast    +5,569.8    +5.7
 =====  ======  ==========  =========
 
 Scan shift through every chain and the four-state check also pass on the ECO
@@ -408,24 +413,25 @@ netlists (``make eco-scan-sim-tile``, ``eco-scan-sim-ingress``,
 ``eco-scan-sim-top``, ``eco-xcheck-netlist``).
 
 The ECO tile's and the ECO top's whole sign-off runs pass (SIGNOFF PASS for
-``mfm_tile_eco`` and ``mfm_eco``, run 23). The ECO tile reads +60.1 ps of setup
-at SS and +7.3 ps of hold at FF; the ECO top reads the base top's +137.6 and
-+4.9 ps.
+``mfm_tile_eco`` and ``mfm_eco``, run 30). The ECO tile reads +61.2 ps of setup
+at SS and +6.7 ps of hold at FF; the ECO top reads the base top's +151.7 and
++8.2 ps. The ECO changes 53 of the tile's 10,508 logic cells (48 added, 5
+removed), against 210 allowed, and the ECO top draws 74.92 mW.
 
 
 Known limits
 ============
 
 * Back-to-back messages of 384 distinct keys run at 507 entries per 1,000
-  cycles in the bench (``test=distinct``, run 23). The reference model's port
+  cycles in the bench (``test=distinct``, run 30). The reference model's port
   report (``make port-report``) puts the port
   bound of this workload at 0.73 entries a cycle, because the busiest tile's
   single SRAM port needs 1.368 accesses a cycle on average per message at 1.0
   entries a cycle. The target of at least 1.0 entries a cycle applies to long
   messages that repeat keys from a pool, which run at 1,196 (``test=workload``,
-  run 23).
+  run 30).
 * A map held just under the limit runs at 777 entries per 1,000 cycles for the
-  bench's first pool of 383 keys (``test=near_limit``, seed 1, run 23) and at
+  bench's first pool of 383 keys (``test=near_limit``, seed 1, run 30) and at
   1,049 on average over seeds 1 to 8 (run 16). The rate is bound by one bank's SRAM port when
   that bank is nearly full (113 of its 128 slots in the first pool), because
   that pool's home buckets crowd together and linear probing leaves its

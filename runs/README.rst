@@ -39,6 +39,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 27   all levels   release, empty build  +38.0     0         +2.6       -         0    -              `27-release-clean.rst`_
 28   all levels   power breakdown       -         -         -          -         -    -              `28-power-breakdown.rst`_
 29   all levels   sign-off, power       +45.1     0         +1.1       -         0    -              `29-power-recovery.rst`_
+30   all levels   release, empty build  +45.1     0         +1.1       -         0    -              `30-release-1.2.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -70,3 +71,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _27-release-clean.rst: 27-release-clean.rst
 .. _28-power-breakdown.rst: 28-power-breakdown.rst
 .. _29-power-recovery.rst: 29-power-recovery.rst
+.. _30-release-1.2.rst: 30-release-1.2.rst

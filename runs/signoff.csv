@@ -20,19 +20,19 @@ mfm_eco,bench_cycles,10729
 mfm_eco,bench_distinct_entries_per_kcycle,507
 mfm_eco,bench_entries_per_kcycle,1196
 mfm_eco,bench_near_limit_entries_per_kcycle,777
-mfm_eco,cell_area_um2,3867.46
+mfm_eco,cell_area_um2,3889.29
 mfm_eco,core_area_um2,73222.2
 mfm_eco,die_area_um2,74420.3
 mfm_eco,excepted_endpoints,208
 mfm_eco,exceptions,15
-mfm_eco,hold_slack_ns,0.002829
+mfm_eco,hold_slack_ns,0.008205
 mfm_eco,max_delays_ns,11.25
 mfm_eco,period_ns,1.25
-mfm_eco,power_mw,74.9086
-mfm_eco,setup_slack_ns,0.151887
+mfm_eco,power_mw,74.9164
+mfm_eco,setup_slack_ns,0.151715
 mfm_eco,synth_cells,14929
 mfm_eco,timed_endpoints,36285
-mfm_eco,wire_length_um,356043
+mfm_eco,wire_length_um,356113
 mfm_ingress,bench_cycles,10729
 mfm_ingress,bench_distinct_entries_per_kcycle,507
 mfm_ingress,bench_entries_per_kcycle,1196
