@@ -58,9 +58,13 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
 	@echo "floorplan: $*"
 	@$(call layout_run,$*,floorplan,synth.v)
 
+$(BUILD)/%/spares.odb $(BUILD)/%/spares.def: $(BUILD)/%/spares.inputs
+	@echo "spares: $*"
+	@$(call layout_run,$*,spares,floorplan.odb)
+
 $(BUILD)/%/global_place.odb $(BUILD)/%/global_place.def $(BUILD)/%/global_place.v: $(BUILD)/%/global_place.inputs
 	@echo "global placement: $*"
-	@$(call layout_run,$*,global_place,floorplan.odb)
+	@$(call layout_run,$*,global_place,spares.odb)
 
 $(BUILD)/%/place.odb $(BUILD)/%/place.def: $(BUILD)/%/place.inputs
 	@echo "detailed placement: $*"
