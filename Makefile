@@ -114,6 +114,7 @@ include flow/flow.mk
 -include murphi/model.mk
 include tests/tests.mk
 include eco/eco.mk
+include eco/stream_hold.mk
 include flow/eco.mk
 include flow/eco_top.mk
 
@@ -150,9 +151,13 @@ selftest:
 	  echo "FAIL selftest: the SLVT share check passed a bad DEF"; exit 1; fi
 	@if $(PYTHON) flow/check_floorplan.py --level mfm_tile --def tests/cases/floorplan_bad_tile.def > /dev/null; then \
 	  echo "FAIL selftest: the floorplan check passed a bad DEF"; exit 1; fi
+	@$(PYTHON) flow/check_floorplan.py --level mfm_tile --def tests/cases/floorplan_bad_spares.def > $(BUILD)/spares_selftest.txt; \
+	  found=$$(grep -cE 'spare group 00 is not tied.*gate/ENA, inv1/A|spare group 02 lacks its delay|far_flop is 88.0 um' $(BUILD)/spares_selftest.txt); \
+	  if [ $$? -gt 1 ] || [ "$$found" != 3 ]; then \
+	    echo "FAIL selftest: the floorplan check missed a broken spare group"; exit 1; fi
 	@if $(PYTHON) flow/power_breakdown.py --level mfm_tile --run tests/cases/power_breakdown_bad > /dev/null; then \
 	  echo "FAIL selftest: the power breakdown read a run with a broken activity file"; exit 1; fi
-	@echo "PASS selftest: the three scripts fail on their bad inputs"
+	@echo "PASS selftest: the three scripts fail on their bad inputs, and the floorplan check on broken spares"
 
 # Power of every level by group and unit, with the clock gates' and SRAMs'
 # activity, from the whole sign-off runs under build/signoff

@@ -19,6 +19,8 @@ TARGETS = {
         # back of the key SRAM across its pin channel
         "sram_faces": [("*key*", "*meta*"), ("*meta*", "*key*"), ("*value*", "*key*")],
         "sram_channel": ("*value*", "*key*", 1.0, 8.0),
+        "spare_groups": 12,
+        "spare_distance": 25.0,
     },
     "mfm_ingress": {
         "utilization": 52.0,
@@ -26,18 +28,32 @@ TARGETS = {
         "clock_layers": "M5-M6",
         "grid_top_layer": "M6",
         "pin_edges": [("lane*", "W"), ("desc_*", "W"), ("*", "E")],
+        "spare_groups": 30,
+        "spare_distance": 25.0,
     },
     "mfm": {
         "signal_layers": "M2-M7",
         "grid_top_layer": "M9",
         "pin_edges": [("lane*", "W"), ("desc_*", "W"), ("m_axis_*", "E"), ("ahb_*", "S"),
                       ("clk", "NW"), ("fclk", "NW"), ("*", "any")],
+        "spare_groups": 25,
+        "spare_distance": 35.0,
     },
 }
 CHAIN_LIMIT = 1000
 HALO_LEAST = 1.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
+# a spare group's cells by role, as the spare stage makes them
+SPARE_KINDS = {
+    "flop": "SDFH", "gate": "ICG", "inv0": "INV", "inv1": "INV", "nand0": "NAND2", "nand1": "NAND2",
+    "nor0": "NOR2", "nor1": "NOR2", "select": "AO22", "buffer": "BUF", "delay": "HB", "one": "TIEHI", "zero": "TIELO",
+}
+SPARE_INPUTS = {"inv0": "A", "inv1": "A", "nand0": "A B", "nand1": "A B", "nor0": "A B", "nor1": "A B",
+                "select": "A1 A2 B1 B2", "buffer": "A", "delay": "A"}
+# cells that count as registers and gates for the spares' reach
+NOT_LOGIC = ("BUF", "INV", "CKINV", "HB", "TIE", "TAP", "FILL", "DECAP", "fakeram", "mfm_")
 
 
 def read_settings(path):
@@ -319,6 +335,96 @@ def main():
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, such as {sorted(unchained)[0]}")
     notes.append("chains " + ", ".join(f"{port} {length}" for port, length, _ in chains))
+
+    # spare groups: complete, fixed, tied, clear of the pin edges' room, and
+    # within reach of every register and gate
+    def driver(net):
+        for inst, pin in nets[net]["pins"] if net else []:
+            if inst == "PIN" or (pin in OUTPUT_PINS and inst in components):
+                return inst, pin
+        return None, None
+
+    def from_port(net, port):
+        """The net carries the port's value through the repair's buffers and inverter pairs."""
+        inverted = False
+        for _ in range(64):
+            inst, pin = driver(net)
+            if inst == "PIN":
+                return pin == port and not inverted
+            if not inst or not components[inst]["master"].startswith(("BUF", "INV")):
+                return False
+            inverted ^= components[inst]["master"].startswith("INV")
+            net = net_of(inst, "A")
+        return False
+
+    groups = {}
+    for name in components:
+        match = re.match(r"spare_(\d+)_(\w+)$", name)
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = name
+    room = float(settings.get("spare_edge_room", 0))
+    edges_with_pins = {edge for pin in pins.values() if pin["x"] is not None
+                       for edge, on in (("W", abs(pin["x"] - die[0]) < 0.5), ("E", abs(pin["x"] - die[2]) < 0.5),
+                                        ("S", abs(pin["y"] - die[1]) < 0.5), ("N", abs(pin["y"] - die[3]) < 0.5)) if on}
+    centres = []
+    for number, members in sorted(groups.items()):
+        label = f"spare group {number}"
+        missing = [kind for kind in SPARE_KINDS if kind not in members]
+        if missing:
+            faults.append(f"{label} lacks its {', '.join(missing)}")
+            continue
+        wrong = [kind for kind, prefix in SPARE_KINDS.items() if not components[members[kind]]["master"].startswith(prefix)]
+        if wrong:
+            faults.append(f"{label} has the wrong cell for its {', '.join(wrong)}")
+            continue
+        unfixed = [kind for kind in SPARE_KINDS if components[members[kind]]["status"] != "FIXED"]
+        if unfixed:
+            faults.append(f"{label} is not fixed in place ({', '.join(unfixed)})")
+        zero, one = net_of(members["zero"], "L"), net_of(members["one"], "H")
+        untied = [f"{kind}/{pin}" for kind, inputs in SPARE_INPUTS.items() for pin in inputs.split()
+                  if zero is None or net_of(members[kind], pin) != zero]
+        flop, gate = members["flop"], members["gate"]
+        if zero is None:
+            untied.append("zero/L")
+        if one is None or net_of(flop, "D") != one:
+            untied.append("flop/D")
+        if net_of(gate, "ENA") is None or net_of(gate, "ENA") != net_of(flop, "QN"):
+            untied.append("gate/ENA")
+        if net_of(flop, "CLK") is None or net_of(flop, "CLK") != net_of(gate, "GCLK"):
+            untied.append("flop/CLK")
+        for kind, pin in (("gate", "SE"), ("flop", "SE")):
+            if not from_port(net_of(members[kind], pin), "scan_en"):
+                untied.append(f"{kind}/{pin}")
+        if untied:
+            faults.append(f"{label} is not tied as the spare stage ties it: {', '.join(sorted(untied))}")
+        boxes = [cells[members[kind]] for kind in SPARE_KINDS if members[kind] in cells]
+        if len(boxes) != len(SPARE_KINDS):
+            continue
+        x0, y0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
+        x1, y1 = max(b[2] for b in boxes), max(b[3] for b in boxes)
+        near = {"W": x0 < core[0] + room, "E": x1 > core[2] - room, "S": y0 < core[1] + room, "N": y1 > core[3] - room}
+        inside = sorted(edge for edge in edges_with_pins if near[edge])
+        if inside:
+            faults.append(f"{label} lies in the port buffers' room along the {', '.join(inside)} edge")
+        if not missing and not untied and not unfixed:
+            centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
+    if "spare_groups" in target:
+        notes.append(f"spare groups {len(centres)} complete of {len(groups)}")
+        if len(centres) < target["spare_groups"]:
+            faults.append(f"{len(centres)} complete spare groups, fewer than {target['spare_groups']}")
+        spare_names = {name for members in groups.values() for name in members.values()}
+        worst, worst_cell = 0.0, None
+        if centres:
+            for name, (c0, d0, c1, d1) in cells.items():
+                if name in spare_names or components[name]["master"].startswith(NOT_LOGIC):
+                    continue
+                x, y = (c0 + c1) / 2, (d0 + d1) / 2
+                distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+                if distance > worst:
+                    worst, worst_cell = distance, name
+            notes.append(f"spare reach {worst:.1f} um at most ({worst_cell})")
+        if worst_cell and worst > target["spare_distance"]:
+            faults.append(f"{worst_cell} is {worst:.1f} um from the nearest spare group, over {target['spare_distance']} um")
 
     lines = [f"floorplan check of {args.level}: {args.def_file}"] + notes
     lines += [f"fault: {fault}" for fault in faults]

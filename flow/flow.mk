@@ -42,7 +42,9 @@ level_settings = flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).
 synth_inputs = $(rtl_sources) flow/common/platform.tcl $(call level_settings,$(1)) $(synth_tool_inputs)
 floorplan_inputs = $(BUILD)/$(1)/synth.v $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/$(1)/floorplan.tcl flow/common/sizing.tcl flow/common/scan_swap.tcl flow/stages/floorplan.tcl
-global_place_inputs = $(BUILD)/$(1)/floorplan.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
+spares_inputs = $(BUILD)/$(1)/floorplan.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
+  flow/common/spares.tcl flow/stages/spares.tcl
+global_place_inputs = $(BUILD)/$(1)/spares.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/common/scan_stitch.tcl $(wildcard flow/$(1)/pin_order.tcl) flow/stages/global_place.tcl
 place_inputs = $(BUILD)/$(1)/global_place.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) \
   flow/stages/place.tcl
@@ -58,6 +60,7 @@ views_inputs = $(BUILD)/$(1)/$(call views_source,$(1)).odb $(flow_common) $(call
 equivalence_inputs = $(BUILD)/$(1)/global_place.v $(BUILD)/$(1)/synth.v $(rtl_sources) $(equiv_tool_inputs)
 synth_tool = $(synth_version)
 floorplan_tool = $(pnr_version)
+spares_tool = $(pnr_version)
 global_place_tool = $(pnr_version)
 cts_tool = $(pnr_version)
 place_tool = $(pnr_version)
@@ -75,7 +78,7 @@ $(BUILD)/$(1)/$(2).inputs: $(call $(2)_inputs,$(1)) flow_always
 	@{ echo "$$($(2)_tool) threads $(FLOW_THREADS)"; sha256sum $$(filter-out flow_always,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-flow_stages := synth floorplan global_place place cts constraints equivalence views route final gds
+flow_stages := synth floorplan spares global_place place cts constraints equivalence views route final gds
 $(foreach entry,$(flow_levels),$(foreach stage,$(flow_stages),\
   $(eval $(call content_stamp,$(word 2,$(subst :, ,$(entry))),$(stage)))))
 
@@ -108,18 +111,19 @@ $(BUILD)/%/floorplan.checked: $(BUILD)/%/place.def flow/check_floorplan.py flow/
 	@$(PYTHON) flow/check_floorplan.py --level $* --def $< --report $(BUILD)/$*/reports/floorplan_check.txt
 	@touch $@
 
-# short targets: tile-synth, tile-floorplan, tile-global-place, tile-place,
+# short targets: tile-synth, tile-floorplan, tile-spares, tile-global-place, tile-place,
 # tile-cts, tile-def (the placed DEF for signoff --early), tile-image,
 # tile-constraints, tile-equivalence, tile-check-floorplan, tile-views
 # (abstract and timing views), tile-route, tile-final (filled and checked
 # database, DEF and netlist), tile-gds and tile-final-image, and the same for
 # ingress and top
 define level_targets
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-def $(1)-image \
+.PHONY: $(1)-synth $(1)-floorplan $(1)-spares $(1)-global-place $(1)-place $(1)-cts $(1)-def $(1)-image \
   $(1)-constraints $(1)-equivalence $(1)-check-floorplan $(1)-views \
   $(1)-route $(1)-final $(1)-gds $(1)-final-image
 $(1)-synth: $(BUILD)/$(2)/synth.v
 $(1)-floorplan: $(BUILD)/$(2)/floorplan.odb
+$(1)-spares: $(BUILD)/$(2)/spares.odb
 $(1)-global-place: $(BUILD)/$(2)/global_place.odb
 $(1)-place: $(BUILD)/$(2)/place.odb
 $(1)-cts: $(BUILD)/$(2)/cts.odb

@@ -52,6 +52,11 @@ set partition_channel 4.32
 set port_strip 4.32
 set partition_halo 0.5
 
+# spare groups: grid pitch (um), and what they keep clear of
+set spare_pitch {24 24}
+set spare_halo $partition_halo
+set spare_edge_room 4.32
+
 # placement
 set place_density 0.45
 set setup_margin 10

@@ -32,6 +32,11 @@ set core_height 218.16
 set core_margin 1.08
 set spine_height 46.44
 
+# spare groups: grid pitch (um), and what they keep clear of
+set spare_pitch {20 20}
+set spare_halo 0
+set spare_edge_room 4.32
+
 # placement
 set place_density 0.60
 set setup_margin 10

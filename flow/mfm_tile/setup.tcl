@@ -33,6 +33,11 @@ set sram_channel 4.32
 set macro_halo 2.0
 set core_margin 1.08
 
+# spare groups: grid pitch (um), and what they keep clear of
+set spare_pitch {20 20}
+set spare_halo $macro_halo
+set spare_edge_room 4.32
+
 # placement
 set place_density 0.60
 set setup_margin 10
