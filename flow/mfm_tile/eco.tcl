@@ -81,21 +81,23 @@ proc remove_gate {name} {
 
 # The base's compare cells that change. Slot 1's last stage ORs the top
 # bit's term into its chain (low bits greater below bit 14, _03561_), and
-# its final AND3 takes the top bit's "not less" and the slot select
-# (net759). Slot 0 gives "not newer or slot 1 selected" (_03586_) from its
-# chain of "not greater" (_03585_) and the top bits.
+# its final AND3 takes the top bit's "not less" (net827) and the slot
+# select (net763). Slot 0 gives "newer and slot 1 not selected" (_03587_)
+# from its chain of "not greater" (_03585_), the top bits and the select.
 set new_bit_14 _03531_
 set new_bit_15 _03530_
 set stored_bit_14(0) _03566_
+set slot_select net763
 expect _11142_ INV [list A $new_inverted(14) Y $new_bit_14]
 expect _11141_ INV [list A $new_inverted(15) Y $new_bit_15]
 expect _11177_ INV [list A $stored_inverted(0,14) Y $stored_bit_14(0)]
 expect _11174_ AO221 [list A1 $stored_inverted(1,14) A2 $new_bit_14 B1 $stored_inverted(1,15) B2 $new_bit_15 C _03561_ Y _03563_]
-expect remap835 OR2 [list A $stored_inverted(1,15) B $new_bit_15 Y net822]
-expect remap836 AND3 [list A _03563_ B net759 C net822 Y _03564_]
+expect remap845 OR2 [list A $stored_inverted(1,15) B $new_bit_15 Y net827]
+expect remap846 AND3 [list A _03563_ B $slot_select C net827 Y _03564_]
 expect _11178_ OA22 [list A1 _03565_ A2 $new_inverted(15) B1 $stored_bit_14(0) B2 $new_inverted(14) Y _03567_]
-expect _11197_ AO221 [list A1 $new_inverted(15) A2 _03565_ B1 _03567_ B2 _03585_ C net759 Y _03586_]
-foreach net {_03561_ _03563_ net822 _03567_ _03585_} {
+expect remap847 AO21 [list A1 $new_inverted(15) A2 _03565_ B $slot_select Y net828]
+expect remap848 AOI21 [list A1 _03567_ A2 _03585_ B net828 Y _03587_]
+foreach net {_03561_ _03563_ net827 _03567_ _03585_ net828} {
   if {[llength [[$block findNet $net] getITerms]] != 2} { error "eco: $net feeds more than the stage that the ECO replaces" }
 }
 
@@ -139,20 +141,21 @@ proc serial_flip {slot} {
 # selected
 set flip [serial_flip 1]
 remove_gate _11174_
-remove_gate remap835
-remove_gate remap836
+remove_gate remap845
+remove_gate remap846
 add_gate eco_seq_greater_1 AO21x1 [list A1 $stored_inverted(1,14) A2 $new_bit_14 B _03561_ Y eco_seq_greater_1_out]
 add_gate eco_seq_newer_1 XOR2x2 [list A eco_seq_greater_1_out B $flip Y eco_seq_newer_1_out]
-add_gate eco_seq_hit_1 AND2x2 [list A eco_seq_newer_1_out B net759 Y _03564_]
+add_gate eco_seq_hit_1 AND2x2 [list A eco_seq_newer_1_out B $slot_select Y _03564_]
 
-# slot 0: "not newer" is the low bits' "not greater" flipped, ORed with the
-# select of slot 1 as the base had it
+# slot 0: "not newer" is the low bits' "not greater" flipped, and the hit
+# is its NOR with the select of slot 1, as the base had it
 set flip [serial_flip 0]
-remove_gate _11197_
 remove_gate _11178_
+remove_gate remap847
+remove_gate remap848
 add_gate eco_seq_not_greater_0 OA21x2 [list A1 $stored_bit_14(0) A2 $new_inverted(14) B _03585_ Y eco_seq_not_greater_0_out]
 add_gate eco_seq_not_newer_0 XOR2x2 [list A eco_seq_not_greater_0_out B $flip Y eco_seq_not_newer_0_out]
-add_gate eco_seq_hit_0 OR2x2 [list A eco_seq_not_newer_0_out B net759 Y _03586_]
+add_gate eco_seq_hit_0 NOR2x1 [list A eco_seq_not_newer_0_out B $slot_select Y _03587_]
 
 # New gates start at the middle of the pins they join, and the legalizer
 # moves them alone, since every base cell is locked.
