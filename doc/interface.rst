@@ -13,7 +13,8 @@ This document covers two builds of the block. The base design compares
 sequence numbers as unsigned numbers. The sequence-wrap ECO design compares
 them modulo 2^16, so that they can wrap within a long message. The two differ
 only in the replace rule (`Replace rule`_), and everything else here holds for
-both.
+both. A revised design builds on the sequence-wrap ECO and changes the stream
+hold and the ID (`Revised design`_).
 
 
 Ports
@@ -422,6 +423,31 @@ The upper 16 bits of the counters read 0.
   pairs are streamed ``PAIRS`` may trail the pairs taken by a few ``clk``
   cycles. It is exact once the stream has been idle for those few ``clk``
   cycles and three ``fclk`` cycles more.
+
+
+Revised design
+==============
+
+The revised design is the sequence-wrap ECO design with another rule for
+``STREAM_HOLD``. While the bit is set, the first beat of a map is not presented,
+and no map begins on the stream. A map whose first beat has been presented goes
+on to its ``tlast`` beat as usual, whatever the bit does. The revised design
+differs from the other two builds in these two registers only.
+
+=================== ================================== ===================================
+register            base and sequence-wrap ECO         revised design
+=================== ================================== ===================================
+``CTRL``            ``STREAM_HOLD`` lets no new        ``STREAM_HOLD`` lets no map begin,
+                    stream beat be presented           and a map already begun streams
+                                                       to its ``tlast`` beat
+``ID``              ``4D464D01``                       ``4D464D02``
+=================== ================================== ===================================
+
+The rest of `Registers`_ holds for the revised design as well. A beat already
+presented stays until it is taken, and the core sees a change of the bit in the
+same time. An empty map is a single first beat and waits like any other. As
+``CTRL`` keeps its value through a core reset, the first map after the reset
+also waits while the bit is set.
 
 
 Resets
