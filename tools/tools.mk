@@ -47,9 +47,10 @@ layout_script = FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=$(1) FLO
 # Abstract and timing views of a finished level into a folder of its own, a
 # session a corner: level, build folder of the session, input database.
 write_views = mkdir -p $(2)/views && grep -v '^set_driving_cell' constraints/$(1).func.sdc > $(2)/views/$(1).func.sdc && \
+  $(call view_parasitics,$(1),$(basename $(3)).def,$(2)/views/$(1).spef,$(2)/views_parasitics.log) && \
   for corner in $(view_corners); do \
     FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_INPUT=$(3) FLOW_THREADS=$(FLOW_THREADS) \
-    FLOW_CORNER=$$corner FLOW_SDC=$(2)/views/$(1).func.sdc \
+    FLOW_CORNER=$$corner FLOW_SDC=$(2)/views/$(1).func.sdc FLOW_SPEF=$(2)/views/$(1).spef \
       $(PNR) -exit flow/stages/views.tcl > $(2)/views_$$corner.log 2>&1 \
       || { grep -E 'ERROR|Error' $(2)/views_$$corner.log | tail -30; exit 1; }; \
   done
@@ -89,9 +90,10 @@ $(BUILD)/%/views.done: $(BUILD)/%/views.inputs
 	@echo "views: $*"
 	@mkdir -p $(BUILD)/$*/views
 	@grep -v '^set_driving_cell' constraints/$*.func.sdc > $(BUILD)/$*/views/$*.func.sdc
+	@$(if $(call views_routed,$*),$(call view_parasitics,$*,$(BUILD)/$*/$(call views_source,$*).def,$(BUILD)/$*/views/$*.spef,$(BUILD)/$*/views_parasitics.log))
 	@for corner in $(view_corners); do \
 	  FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/$* FLOW_INPUT=$(BUILD)/$*/$(call views_source,$*).odb FLOW_THREADS=$(FLOW_THREADS) \
-	  FLOW_CORNER=$$corner FLOW_SDC=$(BUILD)/$*/views/$*.func.sdc \
+	  FLOW_CORNER=$$corner FLOW_SDC=$(BUILD)/$*/views/$*.func.sdc $(if $(call views_routed,$*),FLOW_SPEF=$(BUILD)/$*/views/$*.spef) \
 	    $(PNR) -exit flow/stages/views.tcl > $(BUILD)/$*/views_$$corner.log 2>&1 \
 	    || { grep -E 'ERROR|Error' $(BUILD)/$*/views_$$corner.log | tail -30; exit 1; }; \
 	done
@@ -175,9 +177,11 @@ $(BUILD)/eco/mfm_tile/views.done: $(BUILD)/eco/mfm_tile/eco_views.inputs
 	@echo "views: mfm_tile ECO"
 	@mkdir -p $(eco_tile_build)/views
 	@grep -v '^set_driving_cell' constraints/mfm_tile.func.sdc > $(eco_tile_build)/views/mfm_tile.func.sdc
+	@$(call view_parasitics,mfm_tile,$(eco_tile_build)/final.def,$(eco_tile_build)/views/mfm_tile.spef,$(eco_tile_build)/views_parasitics.log)
 	@for corner in $(view_corners); do \
 	  FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=mfm_tile FLOW_BUILD=$(eco_tile_build) FLOW_INPUT=$(eco_tile_build)/final.odb \
 	  FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$$corner FLOW_SDC=$(eco_tile_build)/views/mfm_tile.func.sdc \
+	  FLOW_SPEF=$(eco_tile_build)/views/mfm_tile.spef \
 	    $(PNR) -exit flow/stages/views.tcl > $(eco_tile_build)/views_$$corner.log 2>&1 \
 	    || { grep -E 'ERROR|Error' $(eco_tile_build)/views_$$corner.log | tail -30; exit 1; }; \
 	done
@@ -212,6 +216,72 @@ $(BUILD)/eco/mfm_tile/equivalence/passed: $(BUILD)/eco/mfm_tile/eco_equivalence.
 	@cd $$(realpath $(eco_tile_build)/equivalence) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -5 eqcheck.log; exit 1; }
 	@grep Verdict $(eco_tile_build)/equivalence/eqcheck.log | sed 's/.*Verdict/verdict/'
+	@touch $@
+
+# Metal-only ECO of the revised top, in build/metal_eco/mfm. The stamps and
+# the short targets are in flow/metal_eco.mk.
+metal_eco_build = $(BUILD)/metal_eco/mfm
+
+# the revised RTL through the top's synthesis, as the ECO tile's
+$(BUILD)/metal_eco/mfm/synth.v: $(BUILD)/metal_eco/mfm/metal_synth.inputs
+	@echo "synthesis: mfm revised"
+	@rm -rf $(metal_eco_build)/root && mkdir -p $(metal_eco_build)/root
+	@ln -s $(abspath $(HOLD_TREE))/rtl $(metal_eco_build)/root/rtl
+	@ln -s $(CURDIR)/flow $(metal_eco_build)/root/flow
+	@ln -s $(CURDIR)/constraints $(metal_eco_build)/root/constraints
+	@cd $(metal_eco_build)/root && $(SYNTH) $(CURDIR)/tools/synth.tcl mfm $(abspath $(metal_eco_build)) $(FLOW_THREADS) \
+	  > ../synth.log 2>&1 || { tail -30 ../synth.log; exit 1; }
+
+# the ECO stage on the routed sequence-wrap top, with its partitions' views
+$(BUILD)/metal_eco/mfm/final.odb $(BUILD)/metal_eco/mfm/final.def $(BUILD)/metal_eco/mfm/final.v \
+  $(BUILD)/metal_eco/mfm/final.spef &: $(BUILD)/metal_eco/mfm/metal_eco.inputs
+	@echo "ECO: mfm, metal only"
+	@FLOW_BUILD_ROOT=$(BUILD)/eco FLOW_TOOL_SETTINGS=tools/layout_settings.tcl FLOW_LEVEL=mfm FLOW_BUILD=$(metal_eco_build) \
+	  FLOW_INPUT=$(BUILD)/eco/mfm/final.odb FLOW_THREADS=$(FLOW_THREADS) \
+	  $(PNR) -exit flow/mfm/metal_eco.tcl > $(metal_eco_build)/metal_eco.log 2>&1 \
+	  || { grep -E 'ERROR|Error|^gate |^metal eco:' $(metal_eco_build)/metal_eco.log | tail -30; exit 1; }
+
+# the revised top's views, for the hand-off
+$(BUILD)/metal_eco/mfm/views.done: $(BUILD)/metal_eco/mfm/metal_views.inputs
+	@echo "views: mfm revised"
+	@export FLOW_BUILD_ROOT=$(BUILD)/eco; $(call write_views,mfm,$(metal_eco_build),$(metal_eco_build)/final.odb)
+	@touch $@
+
+# Equivalence of the routed revised top with the revised RTL, set up as the
+# base top's: partitions as boxes, scan outputs dropped, scan_en at 0, and
+# no control rule with two clocks. The first-beat register is a spare flop
+# with no partner by name, so both sides start from the resets.
+$(BUILD)/metal_eco/mfm/equivalence/passed: $(BUILD)/metal_eco/mfm/metal_equivalence.inputs
+	@echo "equivalence: mfm revised"
+	@rm -rf $(metal_eco_build)/equivalence && mkdir -p $(metal_eco_build)/equivalence/in
+	@$(SYNTH) ref --top mfm $(addprefix --lib ,$(kit_slow_libs)) $(addprefix --blackbox ,$(equivalence_boxes_mfm)) \
+	  --remove-port scan_out --findings $(metal_eco_build)/equivalence/in/findings.txt \
+	  -o $(metal_eco_build)/equivalence/in/ref.v $(addprefix $(HOLD_TREE)/,$(rtl_ordered)) > $(metal_eco_build)/equivalence/ref.log 2>&1 \
+	  || { tail -20 $(metal_eco_build)/equivalence/ref.log; exit 1; }
+	@$(PYTHON) tools/drop_output.py $(metal_eco_build)/final.v scan_out $(metal_eco_build)/equivalence/in/net.v
+	@cp -r $(BUILD)/mfm/stages $(metal_eco_build)/equivalence/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'mfm'"; \
+	   echo "verilog_design2_top: 'mfm'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(kit_slow_libs)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma) ,$(strip $(clocks_mfm)))]"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "control_rule: off"; \
+	   echo "reset: {rst_n: 0, frst_n: 0}"; \
+	   echo "reset_cycles: 8"; \
+	   echo "unset_registers: chosen_after_reset"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "threads: $(FLOW_THREADS)"; \
+	   echo "report_json: 'report.json'"; } > $(metal_eco_build)/equivalence/job.yaml
+	@cd $$(realpath $(metal_eco_build)/equivalence) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -5 eqcheck.log; exit 1; }
+	@grep Verdict $(metal_eco_build)/equivalence/eqcheck.log | sed 's/.*Verdict/verdict/'
 	@touch $@
 
 # The four tools must be installed; a missing one fails the test command at
