@@ -8,7 +8,8 @@ $(eco_rtl): $(ECO_TREE)/applied ;
 # what each ECO stage reads, stamped by content as the base stages are
 eco_synth_inputs = $(eco_rtl) flow/common/platform.tcl $(call level_settings,mfm_tile) $(synth_tool_inputs)
 eco_inputs = $(BUILD)/mfm_tile/final.odb flow/mfm_tile/eco.tcl $(flow_common) $(call level_settings,mfm_tile)
-eco_views_inputs = $(ECO_TILE)/final.odb $(flow_common) $(call level_settings,mfm_tile) flow/stages/views.tcl
+eco_views_inputs = $(ECO_TILE)/final.odb $(ECO_TILE)/final.def $(flow_common) $(call level_settings,mfm_tile) \
+  flow/stages/views.tcl flow/view_parasitics.tcl
 eco_gds_inputs = $(ECO_TILE)/final.def flow/common/platform.tcl flow/mfm_tile/setup.tcl flow/common/stream_gds.py
 eco_equivalence_inputs = $(ECO_TILE)/final.v $(BUILD)/mfm_tile/synth.v $(eco_rtl) $(equiv_tool_inputs)
 eco_synth_tool = $(synth_version)

@@ -35,8 +35,8 @@ $(eco_top)/final.gds: $(eco_top)/final.def $(ECO_BUILD)/mfm_tile/final.gds | $(E
 	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(addprefix -o ,$(eco_gds_given)) $@
 
 # the ECO top's own views, for the hand-off
-$(eco_top)/views.done: $(eco_top)/final.odb $(eco_top)/final.spef $(eco_tile_views) $(call partition_views,mfm_ingress) \
-  flow/stages/views.tcl | $(ECO_BUILD)/mfm_ingress
+$(eco_top)/views.done: $(eco_top)/final.odb $(eco_top)/final.def $(eco_tile_views) $(call partition_views,mfm_ingress) \
+  flow/stages/views.tcl flow/view_parasitics.tcl | $(ECO_BUILD)/mfm_ingress
 	@echo "views: mfm, ECO"
 	@export FLOW_BUILD_ROOT=$(ECO_BUILD); $(call write_views,mfm,$(eco_top),$(eco_top)/final.odb)
 	@touch $@

@@ -26,6 +26,12 @@ VIEWS_SOURCE ?= place
 VIEWS_SOURCE_mfm_tile ?= final
 VIEWS_SOURCE_mfm_ingress ?= final
 views_source = $(or $(VIEWS_SOURCE_$(1)),$(VIEWS_SOURCE))
+views_routed = $(filter route final,$(call views_source,$(1)))
+
+# The views of a routed level are timed on parasitics that openroad
+# extracts from its DEF as sign-off does: level, DEF, SPEF and log.
+view_parasitics = { FLOW_LEVEL=$(1) FLOW_INPUT=$(2) FLOW_SPEF=$(3) openroad -no_init -exit flow/view_parasitics.tcl > $(4) 2>&1 \
+  || { grep -E 'ERROR|Error' $(4) | tail -20; exit 1; }; }
 view_corners := slow fast typical
 partitions_mfm := mfm_tile mfm_ingress
 partition_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(view_corners),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
@@ -56,7 +62,8 @@ route_inputs = $(BUILD)/$(1)/cts.odb $(flow_common) $(call level_settings,$(1)) 
 final_inputs = $(BUILD)/$(1)/route.odb $(flow_common) $(call level_settings,$(1)) $(call level_views,$(1)) flow/stages/finish.tcl
 gds_inputs = $(BUILD)/$(1)/final.def flow/common/platform.tcl flow/$(1)/setup.tcl flow/common/stream_gds.py \
   $(foreach partition,$(partitions_$(1)),$(BUILD)/$(partition)/final.gds)
-views_inputs = $(BUILD)/$(1)/$(call views_source,$(1)).odb $(flow_common) $(call level_settings,$(1)) flow/stages/views.tcl
+views_inputs = $(BUILD)/$(1)/$(call views_source,$(1)).odb $(flow_common) $(call level_settings,$(1)) flow/stages/views.tcl \
+  flow/view_parasitics.tcl
 equivalence_inputs = $(BUILD)/$(1)/global_place.v $(BUILD)/$(1)/synth.v $(rtl_sources) $(equiv_tool_inputs)
 synth_tool = $(synth_version)
 floorplan_tool = $(pnr_version)

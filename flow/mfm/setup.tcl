@@ -56,15 +56,17 @@ set partition_halo 0.5
 set spare_pitch {24 24}
 set spare_halo $partition_halo
 set spare_edge_room 4.32
+set spare_gate_groups 6
 
 # placement
 set place_density 0.45
 set setup_margin 10
 set routing_adjustment 0.25
-# Hold is repaired to 10 ps against the partitions' views. Timed flat, the
-# ingress's request outputs reached the spine registers 3.9 ps sooner than
-# their view gives, and a 5 ps margin left -0.5 ps at FF.
-set hold_margin 10
+# Hold is repaired to 5 ps against the partitions' views. Flat timing at FF
+# read the ingress's request outputs up to 1.7 ps sooner than their views
+# give, and sign-off read the top's own paths 1.4 to 1.8 ps below the
+# repair's margin.
+set hold_margin 5
 
 # Hold repair pads only the ends that miss the margin. Launch and capture
 # share little of the top's tree, so the derates take about 10 ps from every

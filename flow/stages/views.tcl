@@ -25,10 +25,13 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
 
-# parasitics extracted with the routed stage, else estimated
-set spef [file rootname $stage_input].spef
-if {[file exists $spef]} {
-  read_spef $spef
+# A routed level is timed on the parasitics that the rule extracts as
+# sign-off does, else on the estimate. The flow's own extraction reads about
+# 8% more capacitance, and a fast view written from it put the ingress's
+# request outputs 2.4 to 3.0 ps later than flat timing does, which the top's
+# hold repair then took as slack.
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
 } else {
   estimate_parasitics -placement
 }
