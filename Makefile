@@ -117,6 +117,7 @@ include eco/eco.mk
 include eco/stream_hold.mk
 include flow/eco.mk
 include flow/eco_top.mk
+include flow/metal_eco.mk
 
 # sign-off: the function checks of every level, and the early checks on the
 # placed tile and the other levels' synthesized netlists
@@ -152,8 +153,8 @@ selftest:
 	@if $(PYTHON) flow/check_floorplan.py --level mfm_tile --def tests/cases/floorplan_bad_tile.def > /dev/null; then \
 	  echo "FAIL selftest: the floorplan check passed a bad DEF"; exit 1; fi
 	@$(PYTHON) flow/check_floorplan.py --level mfm_tile --def tests/cases/floorplan_bad_spares.def > $(BUILD)/spares_selftest.txt; \
-	  found=$$(grep -cE 'spare group 00 is not tied.*gate/ENA, inv1/A|spare group 02 lacks its delay|far_flop is 88.0 um' $(BUILD)/spares_selftest.txt); \
-	  if [ $$? -gt 1 ] || [ "$$found" != 3 ]; then \
+	  found=$$(grep -cE "spare_gate_0's enable is not|spare group 00 is not tied.*inv1/A|spare group 02 lacks its delay|far_flop is 88.4 um" $(BUILD)/spares_selftest.txt); \
+	  if [ "$$found" != 4 ]; then \
 	    echo "FAIL selftest: the floorplan check missed a broken spare group"; exit 1; fi
 	@if $(PYTHON) flow/power_breakdown.py --level mfm_tile --run tests/cases/power_breakdown_bad > /dev/null; then \
 	  echo "FAIL selftest: the power breakdown read a run with a broken activity file"; exit 1; fi
@@ -288,7 +289,8 @@ check-flow:
 HANDOFF := $(BUILD)/handoff
 handoff_corners := slow:SS fast:FF typical:TT
 
-$(BUILD)/mfm/handoff/views.done: $(BUILD)/mfm/final.odb $(BUILD)/mfm/final.spef $(call level_views,mfm) flow/stages/views.tcl
+$(BUILD)/mfm/handoff/views.done: $(BUILD)/mfm/final.odb $(BUILD)/mfm/final.def $(call level_views,mfm) flow/stages/views.tcl \
+  flow/view_parasitics.tcl
 	@echo "views: mfm, for the hand-off"
 	@$(call write_views,mfm,$(@D),$(BUILD)/mfm/final.odb)
 	@touch $@

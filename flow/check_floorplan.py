@@ -47,7 +47,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 # a spare group's cells by role, as the spare stage makes them
 SPARE_KINDS = {
-    "flop": "SDFH", "gate": "ICG", "inv0": "INV", "inv1": "INV", "nand0": "NAND2", "nand1": "NAND2",
+    "flop": "SDFH", "inv0": "INV", "inv1": "INV", "nand0": "NAND2", "nand1": "NAND2",
     "nor0": "NOR2", "nor1": "NOR2", "select": "AO22", "buffer": "BUF", "delay": "HB", "one": "TIEHI", "zero": "TIELO",
 }
 SPARE_INPUTS = {"inv0": "A", "inv1": "A", "nand0": "A B", "nand1": "A B", "nor0": "A B", "nor1": "A B",
@@ -366,6 +366,22 @@ def main():
     edges_with_pins = {edge for pin in pins.values() if pin["x"] is not None
                        for edge, on in (("W", abs(pin["x"] - die[0]) < 0.5), ("E", abs(pin["x"] - die[2]) < 0.5),
                                         ("S", abs(pin["y"] - die[1]) < 0.5), ("N", abs(pin["y"] - die[3]) < 0.5)) if on}
+    # the spare clock gates: each opened by scan_en and closed by a spare flop
+    gates = sorted(name for name in components if re.match(r"spare_gate_\d+$", name))
+    gated_clocks = {net_of(gate, "GCLK") for gate in gates} - {None}
+    spare_flops = {members.get("flop") for members in groups.values()}
+    if groups and not gates:
+        faults.append("the spare flops have no clock gate (spare_gate_*)")
+    for gate in gates:
+        closers = [inst for inst, pin in nets.get(net_of(gate, "ENA"), {"pins": []})["pins"] if pin == "QN"]
+        if not components[gate]["master"].startswith("ICG") or components[gate]["status"] != "FIXED":
+            faults.append(f"{gate} is not a fixed clock gate")
+        if not closers or closers[0] not in spare_flops:
+            faults.append(f"{gate}'s enable is not a spare flop's QN")
+        if not from_port(net_of(gate, "SE"), "scan_en"):
+            faults.append(f"{gate} does not open in scan shift")
+        if clock_root(net_of(gate, "CLK")) is None:
+            faults.append(f"{gate} has no clock")
     centres = []
     for number, members in sorted(groups.items()):
         label = f"spare group {number}"
@@ -383,18 +399,15 @@ def main():
         zero, one = net_of(members["zero"], "L"), net_of(members["one"], "H")
         untied = [f"{kind}/{pin}" for kind, inputs in SPARE_INPUTS.items() for pin in inputs.split()
                   if zero is None or net_of(members[kind], pin) != zero]
-        flop, gate = members["flop"], members["gate"]
+        flop = members["flop"]
         if zero is None:
             untied.append("zero/L")
         if one is None or net_of(flop, "D") != one:
             untied.append("flop/D")
-        if net_of(gate, "ENA") is None or net_of(gate, "ENA") != net_of(flop, "QN"):
-            untied.append("gate/ENA")
-        if net_of(flop, "CLK") is None or net_of(flop, "CLK") != net_of(gate, "GCLK"):
+        if net_of(flop, "CLK") not in gated_clocks:
             untied.append("flop/CLK")
-        for kind, pin in (("gate", "SE"), ("flop", "SE")):
-            if not from_port(net_of(members[kind], pin), "scan_en"):
-                untied.append(f"{kind}/{pin}")
+        if not from_port(net_of(flop, "SE"), "scan_en"):
+            untied.append("flop/SE")
         if untied:
             faults.append(f"{label} is not tied as the spare stage ties it: {', '.join(sorted(untied))}")
         boxes = [cells[members[kind]] for kind in SPARE_KINDS if members[kind] in cells]

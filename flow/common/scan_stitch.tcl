@@ -114,6 +114,11 @@ dict for {source flops} $domains {
       set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
 
+    # Spare flops close the chain, in the path's order, so that no register
+    # of the logic reads a spare's output, not even at its scan input.
+    set spares [lmap flop $order { expr {[string match spare_*_flop [$flop getName]] ? $flop : [continue]} }]
+    set order [concat [lmap flop $order { expr {$flop in $spares ? [continue] : $flop} }] $spares]
+
     # scan_in to the first flop, each QN to the next SI
     set net [port_net "scan_in\[$bit\]"]
     foreach flop $order {

@@ -1,17 +1,19 @@
 # Spare groups on a grid over the standard-cell rows
 
-# One group holds what a late fix needs: a scan flop behind its own clock
-# gate, inverters, NANDs, NORs, an AND-OR select, a buffer, a delay cell and
-# both constants. The gates' inputs are tied low.
+# One group holds what a late fix needs: a scan flop, inverters, NANDs,
+# NORs, an AND-OR select, a buffer, a delay cell and both constants. The
+# gates' inputs are tied low.
 #
-# The flop closes its own clock gate: its data is tied high and its QN
-# drives the gate's enable, so the first edge after scan shift or power-up
-# stops its clock until an ECO rewires it in metal. A gate enable tied to a
-# constant would leave the flop unclocked in timing analysis, and the next
-# flop on its chain with an unconstrained scan input.
+# Neighbouring groups share a clock gate, so that the clock tree gains few
+# sinks: a gate in every group took 21 more tree buffers and 64 uW in a
+# tile. A gate opens in scan shift, and one of its flops closes it: that
+# flop's data is tied high and its QN drives the gate's enable, so the first
+# edge after shift or power-up stops the spare clock. A gate enable tied to a constant would leave the flops
+# unclocked in timing analysis, and the next flop on each chain with an
+# unconstrained scan input. An ECO that takes a spare flop hangs it on the
+# gated clock that its logic needs.
 set spare_kinds {
   flop SDFHx1_ASAP7_75t_L
-  gate ICGx1_ASAP7_75t_L
   inv0 INVx1_ASAP7_75t_L
   inv1 INVx1_ASAP7_75t_L
   nand0 NAND2xp5_ASAP7_75t_L
@@ -24,6 +26,7 @@ set spare_kinds {
   one TIEHIx1_ASAP7_75t_L
   zero TIELOx1_ASAP7_75t_L
 }
+set spare_gate_master ICGx1_ASAP7_75t_L
 
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +38,8 @@ foreach {kind master_name} $spare_kinds {
   dict set spare_masters $kind $master
   incr group_width [$master getWidth]
 }
+set gate_master [$db findMaster $spare_gate_master]
+set slot_width [expr {$group_width + [$gate_master getWidth]}]
 
 # keep-outs: macros and partitions with their halo, placement blockages,
 # and the port buffers' room along every edge that holds pins
@@ -125,70 +130,94 @@ proc free_place {row x width} {
 lassign $spare_pitch pitch_x pitch_y
 set pitch_x [expr {round($pitch_x * $dbu)}]
 set pitch_y [expr {round($pitch_y * $dbu)}]
-set scan_enable [[$block findBTerm scan_en] getNet]
-set clock_net [[$block findBTerm [lindex $clock_ports 0]] getNet]
-set groups 0
+set places {}
 for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pitch_y} {
   for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pitch_x} {
     if {[overlaps_any $x $y [expr {$x + 1}] [expr {$y + 1}] $keep_outs]} continue
 
     # nearest row with room, within half a pitch
-    set place ""
     foreach entry [lsort -real -index 0 [lmap entry $rows { list [expr {abs([lindex $entry 0] - $y)}] {*}$entry }]] {
       lassign $entry distance row_y row_left row_right row
       if {$distance > $pitch_y / 2} break
       if {$x < $row_left || $x > $row_right} continue
-      set left [free_place $row $x $group_width]
-      if {$left ne "" && abs($left + $group_width / 2 - $x) <= $pitch_x / 2} {
-        set place [list $row $left $row_y]
+      set left [free_place $row $x $slot_width]
+      if {$left ne "" && abs($left + $slot_width / 2 - $x) <= $pitch_x / 2} {
+        lappend places [list $row $left $row_y]
+        dict lappend fixed_spans $row_y [list $left [expr {$left + $slot_width}]]
         break
       }
     }
-    if {$place eq ""} continue
-    lassign $place row left row_y
-
-    # the group's cells side by side, fixed in place
-    set name [format "spare_%02d" $groups]
-    set cells {}
-    foreach {kind master} $spare_masters {
-      set inst [odb::dbInst_create $block $master ${name}_$kind]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $left $row_y
-      $inst setPlacementStatus FIRM
-      incr left [$master getWidth]
-      dict set cells $kind $inst
-    }
-    dict lappend fixed_spans $row_y [list [[dict get $cells flop] getBBox] xMin] $left]
-
-    # constants, tied inputs, and the flop's clock through its gate
-    set zero [odb::dbNet_create $block ${name}_zero]
-    set one [odb::dbNet_create $block ${name}_one]
-    set gated [odb::dbNet_create $block ${name}_clock]
-    [[dict get $cells zero] findITerm L] connect $zero
-    [[dict get $cells one] findITerm H] connect $one
-    foreach kind {inv0 inv1 nand0 nand1 nor0 nor1 select buffer delay} {
-      foreach pin [[dict get $cells $kind] getITerms] {
-        if {[$pin isInputSignal]} { $pin connect $zero }
-      }
-    }
-    set gate [dict get $cells gate]
-    set flop [dict get $cells flop]
-    set state [odb::dbNet_create $block ${name}_state]
-    [$gate findITerm CLK] connect $clock_net
-    [$gate findITerm ENA] connect $state
-    [$gate findITerm SE] connect $scan_enable
-    [$gate findITerm GCLK] connect $gated
-    [$flop findITerm CLK] connect $gated
-    [$flop findITerm D] connect $one
-    [$flop findITerm SE] connect $scan_enable
-    [$flop findITerm QN] connect $state
-    incr groups
   }
 }
 
-# Repair and sizing must leave the gates and constants alone. The flop and
-# its clock gate stay free for the tree builder, which refuses untouchable
+# Groups share clock gates in runs of up to spare_gate_groups, taken in
+# order of x and then y, and each run's gate stands in its middle group.
+set places [lsort -integer -index 2 $places]
+set places [lsort -integer -index 1 $places]
+set gate_of {}
+set runs [expr {([llength $places] + $spare_gate_groups - 1) / $spare_gate_groups}]
+for {set run 0} {$run < $runs} {incr run} {
+  set first [expr {$run * [llength $places] / $runs}]
+  set last [expr {($run + 1) * [llength $places] / $runs - 1}]
+  for {set index $first} {$index <= $last} {incr index} { lappend gate_of $run }
+  lappend gate_hosts [expr {($first + $last) / 2}]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set clock_net [[$block findBTerm [lindex $clock_ports 0]] getNet]
+set groups 0
+foreach place $places run $gate_of {
+  lassign $place row left row_y
+
+  # the group's cells side by side, fixed in place
+  set name [format "spare_%02d" $groups]
+  set cells {}
+  foreach {kind master} $spare_masters {
+    set inst [odb::dbInst_create $block $master ${name}_$kind]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    incr left [$master getWidth]
+    dict set cells $kind $inst
+  }
+
+  # constants and tied inputs
+  set zero [odb::dbNet_create $block ${name}_low]
+  set one [odb::dbNet_create $block ${name}_high]
+  [[dict get $cells zero] findITerm L] connect $zero
+  [[dict get $cells one] findITerm H] connect $one
+  foreach kind {inv0 inv1 nand0 nand1 nor0 nor1 select buffer delay} {
+    foreach pin [[dict get $cells $kind] getITerms] {
+      if {[$pin isInputSignal]} { $pin connect $zero }
+    }
+  }
+  set clock_name spare_clock_$run
+  set spare_clock [$block findNet $clock_name]
+  if {$spare_clock eq "NULL"} { set spare_clock [odb::dbNet_create $block $clock_name] }
+  set flop [dict get $cells flop]
+  set state [odb::dbNet_create $block ${name}_state]
+  [$flop findITerm CLK] connect $spare_clock
+  [$flop findITerm D] connect $one
+  [$flop findITerm SE] connect $scan_enable
+  [$flop findITerm QN] connect $state
+
+  # the run's spare clock gate, closed by this group's flop
+  if {$groups == [lindex $gate_hosts $run]} {
+    set gate [odb::dbInst_create $block $gate_master spare_gate_$run]
+    $gate setOrient [$row getOrient]
+    $gate setLocation $left $row_y
+    $gate setPlacementStatus FIRM
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm ENA] connect $state
+    [$gate findITerm SE] connect $scan_enable
+    [$gate findITerm GCLK] connect $spare_clock
+  }
+  incr groups
+}
+
+# Repair and sizing must leave the gates and constants alone. The flops and
+# the clock gate stay free for the tree builder, which refuses untouchable
 # sinks; being fixed, they keep their places.
 set_dont_touch [get_cells -quiet {spare_*_inv* spare_*_nand* spare_*_nor* spare_*_select spare_*_buffer spare_*_delay spare_*_one spare_*_zero}]
-set_dont_touch [get_nets -quiet {spare_*_zero spare_*_one}]
-puts "spares: $groups groups of [expr {[llength $spare_kinds] / 2}] cells, [format %.2f [expr {$group_width / double($dbu)}]] um wide"
+set_dont_touch [get_nets -quiet {spare_*_low spare_*_high}]
+puts "spares: $groups groups of [expr {[llength $spare_kinds] / 2}] cells, [format %.2f [expr {$group_width / double($dbu)}]] um wide, and $runs clock gates"

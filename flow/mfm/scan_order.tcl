@@ -90,9 +90,12 @@ dict for {source bits} $scan_chains {
     }
 
     # The last flop stays last, since its way to scan_out may share cells
-    # with its logic, and it ends on no synchronizer's first stage.
+    # with its logic, and it ends on no synchronizer's first stage. Spare
+    # flops stay at the end as stitched.
     set last_flop [lindex $chain end]
     set chain [lrange $chain 0 end-1]
+    set spares [lmap flop $chain { expr {[string match spare_*_flop [$flop getName]] ? $flop : [continue]} }]
+    set chain [lmap flop $chain { expr {$flop in $spares ? [continue] : $flop} }]
 
     # gates by mean arrival, latest first, and their leaves earliest first
     set gates {}
@@ -116,7 +119,7 @@ dict for {source bits} $scan_chains {
 
     # scan_in to the first flop, and each QN to the next SI
     set net $first_net
-    foreach flop [concat $order [list $last_flop]] {
+    foreach flop [concat $order $spares [list $last_flop]] {
       set pin [$flop findITerm SI]
       if {[$pin getNet] ne $net} {
         $pin disconnect

@@ -36,6 +36,7 @@ set spine_height 46.44
 set spare_pitch {20 20}
 set spare_halo 0
 set spare_edge_room 4.32
+set spare_gate_groups 40
 
 # placement
 set place_density 0.60

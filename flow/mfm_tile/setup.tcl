@@ -37,6 +37,7 @@ set core_margin 1.08
 set spare_pitch {20 20}
 set spare_halo $macro_halo
 set spare_edge_room 4.32
+set spare_gate_groups 20
 
 # placement
 set place_density 0.60
