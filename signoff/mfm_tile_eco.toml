@@ -65,7 +65,7 @@ load_ff = 4.0
 [frozen]
 start = "build/mfm_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_11174_", "_11178_", "remap845", "remap846", "remap847", "remap848"]
+except = ["_11174_", "_11175_", "_11178_", "_11197_", "_11198_"]
 reason = "the stages that add the top bit to each slot's sequence compare are replaced by the serial-number stages"
 
 # at most 2% of the base's 10,508 logic cells changed

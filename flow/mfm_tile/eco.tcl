@@ -79,27 +79,72 @@ proc remove_gate {name} {
   delete_instance $name
 }
 
-# The base's compare cells that change. Slot 1's last stage ORs the top
-# bit's term into its chain (low bits greater below bit 14, _03561_), and
-# its final AND3 takes the top bit's "not less" (net827) and the slot
-# select (net763). Slot 0 gives "newer and slot 1 not selected" (_03587_)
-# from its chain of "not greater" (_03585_), the top bits and the select.
+# The base's compare stages that change, found by their connections. Slot
+# 1's hit (_03564_) is its chain's "low bits greater" below bit 14
+# (_03561_) with the top bit's term added, ANDed with the slot select. Slot
+# 0's (_03587_) is "newer and slot 1 not selected", from its chain of "not
+# greater" (_03585_), the top bits and the select. Timing repair restructures
+# these last stages differently from one layout to the next, so each hit's
+# cone is taken back to the chains, the registers and the top bits, and
+# every cell whose output stays inside it is replaced. The select is the one
+# other net that both cones read.
 set new_bit_14 _03531_
 set new_bit_15 _03530_
 set stored_bit_14(0) _03566_
-set slot_select net763
 expect _11142_ INV [list A $new_inverted(14) Y $new_bit_14]
 expect _11141_ INV [list A $new_inverted(15) Y $new_bit_15]
 expect _11177_ INV [list A $stored_inverted(0,14) Y $stored_bit_14(0)]
 expect _11174_ AO221 [list A1 $stored_inverted(1,14) A2 $new_bit_14 B1 $stored_inverted(1,15) B2 $new_bit_15 C _03561_ Y _03563_]
-expect remap845 OR2 [list A $stored_inverted(1,15) B $new_bit_15 Y net827]
-expect remap846 AND3 [list A _03563_ B $slot_select C net827 Y _03564_]
 expect _11178_ OA22 [list A1 _03565_ A2 $new_inverted(15) B1 $stored_bit_14(0) B2 $new_inverted(14) Y _03567_]
-expect remap847 AO21 [list A1 $new_inverted(15) A2 _03565_ B $slot_select Y net828]
-expect remap848 AOI21 [list A1 _03567_ A2 _03585_ B net828 Y _03587_]
-foreach net {_03561_ _03563_ net827 _03567_ _03585_ net828} {
-  if {[llength [[$block findNet $net] getITerms]] != 2} { error "eco: $net feeds more than the stage that the ECO replaces" }
+set anchors [list _03561_ _03585_ _03565_ $new_bit_14 $new_bit_15 $stored_bit_14(0)]
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend anchors $new_inverted($bit) $stored_inverted(0,$bit) $stored_inverted(1,$bit)
 }
+
+# cells of a net's cone whose outputs feed only the cone, and its inputs
+proc replaced_cone {output anchors} {
+  set block [ord::get_db_block]
+  set cone {}
+  set inputs {}
+  set queue [list $output]
+  while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [[$driver getMaster] getName] eq "" || [string match SDF* [[$driver getMaster] getName]]} {
+      error "eco: the cone of $output reaches [$net getName], which no gate drives"
+    }
+    if {[$driver getName] in $cone} continue
+    lappend cone [$driver getName]
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set name [[$iterm getNet] getName]
+      set inside [expr {$name ni $anchors}]
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getName] ni $cone} { set inside 0 }
+      }
+      if {$inside} { lappend queue $name } elseif {$name ni $inputs} { lappend inputs $name }
+    }
+  }
+  return [list $cone $inputs]
+}
+lassign [replaced_cone _03564_ $anchors] cone_1 inputs_1
+lassign [replaced_cone _03587_ $anchors] cone_0 inputs_0
+set shared {}
+foreach net $inputs_1 { if {$net in $inputs_0 && $net ni $anchors} { lappend shared $net } }
+if {[llength $shared] != 1} { error "eco: the hits share [llength $shared] nets besides the anchors: $shared" }
+set slot_select [lindex $shared 0]
+foreach {slot cone inputs} [list 1 $cone_1 $inputs_1 0 $cone_0 $inputs_0] {
+  set others [lmap net $inputs { expr {$net in $anchors || $net eq $slot_select ? [continue] : $net} }]
+  if {[llength $others]} { error "eco: slot $slot's hit also reads $others" }
+  if {[llength $cone] > 8} { error "eco: slot $slot's hit has [llength $cone] cells to replace" }
+}
+if {"_11174_" ni $cone_1 || "_11178_" ni $cone_0} { error "eco: a compare's top stage lies outside its hit's cone" }
+set file [open $folder/eco_replaced.txt w]
+puts $file "select $slot_select\nslot 1: $cone_1\nslot 0: $cone_0"
+close $file
+puts "eco: select $slot_select, slot 1 replaces $cone_1, slot 0 replaces $cone_0"
 
 # fill comes out so that the new gates find room, and every other cell is
 # locked where it stands
@@ -138,24 +183,30 @@ proc serial_flip {slot} {
 }
 
 # slot 1: newer is the low bits' "greater" flipped, taken when slot 1 is
-# selected
+# selected. The chain's result (_03561_) arrives last, so it selects
+# between the two hits worked out ahead of it: with it set, the low bits
+# are greater and newer is the flip's inverse.
 set flip [serial_flip 1]
-remove_gate _11174_
-remove_gate remap845
-remove_gate remap846
-add_gate eco_seq_greater_1 AO21x1 [list A1 $stored_inverted(1,14) A2 $new_bit_14 B _03561_ Y eco_seq_greater_1_out]
-add_gate eco_seq_newer_1 XOR2x2 [list A eco_seq_greater_1_out B $flip Y eco_seq_newer_1_out]
-add_gate eco_seq_hit_1 AND2x2 [list A eco_seq_newer_1_out B $slot_select Y _03564_]
+foreach name $cone_1 { remove_gate $name }
+add_gate eco_seq_top_greater_1 AND2x2 [list A $stored_inverted(1,14) B $new_bit_14 Y eco_seq_top_greater_1_out]
+add_gate eco_seq_top_newer_1 XOR2x2 [list A eco_seq_top_greater_1_out B $flip Y eco_seq_top_newer_1_out]
+add_gate eco_seq_hit_low_1 AND2x2 [list A eco_seq_top_newer_1_out B $slot_select Y eco_seq_hit_low_1_out]
+add_gate eco_seq_not_flip_1 INVx1 [list A $flip Y eco_seq_not_flip_1_out]
+add_gate eco_seq_hit_high_1 AND2x2 [list A eco_seq_not_flip_1_out B $slot_select Y eco_seq_hit_high_1_out]
+add_gate eco_seq_chain_low_1 INVx1 [list A _03561_ Y eco_seq_chain_low_1_out]
+add_gate eco_seq_hit_1 AO22x2 [list A1 _03561_ A2 eco_seq_hit_high_1_out B1 eco_seq_chain_low_1_out B2 eco_seq_hit_low_1_out Y _03564_]
 
 # slot 0: "not newer" is the low bits' "not greater" flipped, and the hit
-# is its NOR with the select of slot 1, as the base had it
+# is its NOR with the select of slot 1. Here too the chain's result
+# (_03585_) selects between hits worked out ahead of it.
 set flip [serial_flip 0]
-remove_gate _11178_
-remove_gate remap847
-remove_gate remap848
-add_gate eco_seq_not_greater_0 OA21x2 [list A1 $stored_bit_14(0) A2 $new_inverted(14) B _03585_ Y eco_seq_not_greater_0_out]
-add_gate eco_seq_not_newer_0 XOR2x2 [list A eco_seq_not_greater_0_out B $flip Y eco_seq_not_newer_0_out]
-add_gate eco_seq_hit_0 NOR2x1 [list A eco_seq_not_newer_0_out B $slot_select Y _03587_]
+foreach name $cone_0 { remove_gate $name }
+add_gate eco_seq_top_not_greater_0 OR2x2 [list A $stored_bit_14(0) B $new_inverted(14) Y eco_seq_top_not_greater_0_out]
+add_gate eco_seq_top_not_newer_0 XOR2x2 [list A eco_seq_top_not_greater_0_out B $flip Y eco_seq_top_not_newer_0_out]
+add_gate eco_seq_hit_high_0 NOR2x1 [list A eco_seq_top_not_newer_0_out B $slot_select Y eco_seq_hit_high_0_out]
+add_gate eco_seq_hit_low_0 NOR2x1 [list A $flip B $slot_select Y eco_seq_hit_low_0_out]
+add_gate eco_seq_chain_low_0 INVx1 [list A _03585_ Y eco_seq_chain_low_0_out]
+add_gate eco_seq_hit_0 AO22x2 [list A1 _03585_ A2 eco_seq_hit_high_0_out B1 eco_seq_chain_low_0_out B2 eco_seq_hit_low_0_out Y _03587_]
 
 # New gates start at the middle of the pins they join, and the legalizer
 # moves them alone, since every base cell is locked.
