@@ -198,3 +198,13 @@ eco_checks := scan-sim-tile scan-sim-ingress scan-sim-top xcheck-netlist flat-ti
 $(addprefix eco-,$(eco_checks)):
 	@$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) CHECK_SOURCE=eco-signoff BUILD=$(BUILD)/eco/checks \
 	  SIGNOFF_OUT=$(SIGNOFF_OUT) chain_root=$(BUILD) eco_run_mfm_tile=$(eco_run_mfm_tile)
+
+# The metal-only ECO: the top's checks on its sign-off netlist and
+# parasitics, with the sequence-wrap tile and the base ingress. The ECO adds
+# no register, so the chains are the frozen levels' stitching reports, and
+# the first-beat register is a spare flop already on one.
+metal_checks := scan-sim-top flat-timing
+.PHONY: $(addprefix metal-,$(metal_checks))
+$(addprefix metal-,$(metal_checks)):
+	@$(MAKE) --no-print-directory $(patsubst metal-%,%,$@) CHECK_SOURCE=eco-signoff BUILD=$(BUILD)/metal_eco/checks \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) chain_root=$(BUILD) eco_run_mfm_tile=$(eco_run_mfm_tile) eco_run_mfm=mfm_metal_eco

@@ -10,6 +10,11 @@ read_def $::env(FLOW_INPUT)
 set resolution 0.08
 if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} { set resolution $::env(FLOW_PICTURE_RESOLUTION) }
 
+# nets to show over the layout, such as an ECO's
+if {[info exists ::env(FLOW_PICTURE_NETS)]} {
+  foreach net $::env(FLOW_PICTURE_NETS) { select -type Net -name $net -highlight 0 }
+}
+
 save_image -resolution $resolution $::env(FLOW_PICTURE)
 
 # The same without the supply nets, whose straps hide the cells, beside it
