@@ -175,15 +175,18 @@ power-breakdown:
 # level's whole sign-off run on the base and ECO configurations, one at a
 # time, the project's own checks on the signed-off netlists, and the
 # hand-off views. Every step runs; the target fails at the end if any failed.
-SIGNOFF_RUNS := mfm_tile mfm_ingress mfm mfm_tile_eco mfm_eco
+SIGNOFF_RUNS := mfm_tile mfm_ingress mfm mfm_tile_eco mfm_eco mfm_metal_eco
 SIGNOFF_CHECKS := scan-sim-tile scan-sim-ingress scan-sim-top xcheck xcheck-netlist flat-timing \
   port-budgets port-budgets-selftest vt-share tile-check-floorplan ingress-check-floorplan top-check-floorplan
 ECO_SIGNOFF_CHECKS := eco-compare eco-compare-selftest eco-tile-equivalence eco-tile-timing \
   eco-bench eco-bench-selftest eco-scan-sim-tile eco-scan-sim-ingress eco-scan-sim-top \
   eco-xcheck-netlist eco-flat-timing
-.PHONY: signoff
+METAL_SIGNOFF_CHECKS := hold-bench hold-bench-selftest metal-xcheck-netlist metal-scan-sim-top metal-flat-timing \
+  metal-eco-layers metal-eco-timing
+.PHONY: signoff metal-xcheck-netlist
 signoff:
-	$(MAKE) tile-gds tile-views ingress-gds ingress-views top-gds eco-tile eco-top-gds eco-top-views
+	$(MAKE) tile-gds tile-views ingress-gds ingress-views top-gds eco-tile eco-top-gds eco-top-views \
+	  metal-eco-gds metal-eco-views metal-eco-synth
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for run in $(SIGNOFF_RUNS); do \
@@ -194,11 +197,15 @@ signoff:
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target CHECK_SOURCE=signoff || { status=1; echo "FAIL $$target"; }; \
 	done; \
-	for target in $(ECO_SIGNOFF_CHECKS) handoff; do \
+	for target in $(ECO_SIGNOFF_CHECKS) $(METAL_SIGNOFF_CHECKS) handoff; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "FAIL $$target"; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAIL"; exit 1; fi; \
 	echo "SIGNOFF TARGET PASS"
+
+# the four-state check on the revised top's sign-off netlist
+metal-xcheck-netlist:
+	@$(MAKE) --no-print-directory hold-xcheck-netlist HOLD_NETLIST=$(call signoff_netlist,mfm_metal_eco)
 
 # Port budgets across the partition boundary. Each partition's mean clock
 # arrival and port delays come from its own netlist and constraints, mode by
@@ -267,7 +274,7 @@ check:
 	@echo "CHECK PASS"
 
 check-benches:
-	$(MAKE) -j1 unit latency port-probe port-probe-selftest eco-bench eco-bench-selftest
+	$(MAKE) -j1 unit latency port-probe port-probe-selftest eco-bench eco-bench-selftest hold-bench hold-bench-selftest
 
 define check_function_target
 check-function-$(1):
@@ -306,7 +313,8 @@ handoff_level = dir=$(HANDOFF)/$(1)/$(2) && rm -rf $$dir && mkdir -p $$dir && \
   echo "handoff: $(1) $(2)"
 
 .PHONY: handoff
-handoff: tile-gds tile-views ingress-gds ingress-views top-gds $(BUILD)/mfm/handoff/views.done eco-top-gds eco-top-views
+handoff: tile-gds tile-views ingress-gds ingress-views top-gds $(BUILD)/mfm/handoff/views.done eco-top-gds eco-top-views \
+  metal-eco-gds metal-eco-views
 	@$(call handoff_level,base,mfm_tile,$(BUILD)/mfm_tile,$(BUILD)/mfm_tile/views,mfm_tile)
 	@$(call handoff_level,base,mfm_ingress,$(BUILD)/mfm_ingress,$(BUILD)/mfm_ingress/views,mfm_ingress)
 	@$(call handoff_level,base,mfm,$(BUILD)/mfm,$(BUILD)/mfm/handoff/views,mfm)
@@ -316,6 +324,12 @@ handoff: tile-gds tile-views ingress-gds ingress-views top-gds $(BUILD)/mfm/hand
 	@rm -rf $(HANDOFF)/eco/scripts && mkdir -p $(HANDOFF)/eco/scripts
 	@cp -r --parents eco $(wildcard flow/*/eco.tcl flow/*eco*.mk) $(HANDOFF)/eco/scripts/
 	@echo "handoff: eco scripts"
+	@$(call handoff_level,revised,mfm_tile,$(ECO_BUILD)/mfm_tile,$(ECO_BUILD)/mfm_tile/views,$(eco_run_mfm_tile))
+	@$(call handoff_level,revised,mfm_ingress,$(BUILD)/mfm_ingress,$(BUILD)/mfm_ingress/views,$(eco_run_mfm_ingress))
+	@$(call handoff_level,revised,mfm,$(metal_top),$(metal_top)/views,mfm_metal_eco)
+	@rm -rf $(HANDOFF)/revised/scripts && mkdir -p $(HANDOFF)/revised/scripts
+	@cp -r --parents eco/seq_wrap.patch eco/stream_hold.patch flow/mfm/metal_eco.tcl flow/metal_eco.mk $(HANDOFF)/revised/scripts/
+	@echo "handoff: revised scripts and patches"
 
 clean:
 	rm -rf $(BUILD)/unit $(BUILD)/latency $(BUILD)/signoff-function $(BUILD)/signoff-early

@@ -1402,6 +1402,95 @@ gates its macro's clock through ``mfm_clock_gate``, with ``scan_en`` or
 and test mode.
 
 
+Spare cells
+===========
+
+Every level carries spare cells, so that a late change can be taken in
+metal alone once the base layers are fixed. A fix of that kind needs a
+register (a state bit the logic lacks), a few gates to decode or gate a
+signal, a 2:1 select to hold or choose a value, a buffer or delay cell to
+repair a hold miss, and the constants 0 and 1. One spare group holds one of
+each, twice where a decode usually needs two.
+
+=============  =============================  =====  ==========================================
+role           cell                           count  use in a change
+=============  =============================  =====  ==========================================
+flop           ``SDFHx1``                     1      a state bit, on a scan chain
+inv0, inv1     ``INVx1``                      2      polarity, and the select's other leg
+nand0, nand1   ``NAND2xp5``                   2      decode and gating
+nor0, nor1     ``NOR2xp33``                   2      decode and gating
+select         ``AO22x1``                     1      2:1 select, or a hold mux on the flop
+buffer         ``BUFx2``                      1      a long wire, or a load split
+delay          ``HB1xp67``                    1      a hold repair
+one, zero      ``TIEHIx1``, ``TIELOx1``       2      constants, and the ties of the spares
+=============  =============================  =====  ==========================================
+
+A group is 3.83 um wide in one row (1.03 um2). The gates' inputs are tied to
+the group's ``TIELO`` and their outputs are left open, so a spare gate draws
+only leakage. A change that takes a gate moves its inputs off the tie in
+metal.
+
+Groups are placed on a grid over each level's core, and each grid point
+takes the nearest free row place within half a pitch. No group stands
+inside an SRAM's or a partition's halo or in a placement blockage, or within
+4.32 um of an edge that holds pins, where the port buffers go. A point with
+no such place is dropped, so the groups follow the rows between the macros
+and the logic. The spare stage runs between the floorplan and global
+placement, finds all of this by query, and fixes the groups in place. Later
+stages then place the logic around them, repair and sizing leave the gates
+and ties alone (``dont_touch``), and no stage moves a fixed cell.
+
+The pitch is chosen so that every register and gate of the level has a
+complete group within a stated Manhattan distance. Buffers, inverters, delay
+and tie cells are not counted, since a change joins logic, not repeaters.
+The floorplan check holds the count, the ties and this distance on the
+placed level.
+
+=================  ======  ======  ===========  ==========  ============  ============
+level              pitch   groups  spare cells  share of    reach,        reach,
+                                                synthesis   stated        placed
+=================  ======  ======  ===========  ==========  ============  ============
+``mfm_tile``       20 um   14      169          1.6%        25 um         23.4 um
+``mfm_ingress``    20 um   33      397          1.4%        25 um         19.7 um
+``mfm``            24 um   29      353          2.4%        35 um         32.1 um
+=================  ======  ======  ===========  ==========  ============  ============
+
+The spare cells count in the sign-off utilization and power like any other
+cell, and the run records give each level's utilization with and without
+them.
+
+Spare flops and their clock
+---------------------------
+
+A spare flop clocked in every cycle would draw about 0.85 uW, and the
+block's power goal leaves too little for that at four tiles. The spare flops
+of neighbouring groups therefore share a spare clock gate (``ICGx1``), up to
+20 groups a gate in the tile and 40 in the ingress, where one gate serves
+them all, and 6 at the top, where the groups spread over 330 um and one gate
+put 118 ps of skew into the top's tree. A gate placed in every group added
+21 tree buffers and 64 uW to each tile. Each spare gate's test enable is
+``scan_en``, so the spare flops shift with their chains. One of its flops
+closes it in functional mode: that flop's data is tied high and its QN
+drives the gate's enable, so the first clock edge after scan shift or
+power-up stops the spare clock. An enable tied to a constant would leave the
+spare flops unclocked in timing analysis and the flop after each of them on
+its chain with an unconstrained scan input.
+
+Each spare flop sits on a scan chain of its level and clock domain, and the
+spare flops close each chain, after every register of the logic. A change
+that takes a spare flop therefore keeps the chain and the shift test whole,
+and no register of the logic reads a spare's output, not even at its scan
+input, which equivalence would otherwise have to follow. A change takes a
+spare flop off its spare clock and hangs it on the gated clock that its
+logic needs, which adds one sink to that branch of the tree. The spare
+flops have no reset pin, so a change that needs a reset builds it from the
+spare gates in the data path.
+
+Spare flops exist for ``clk`` only. A change on ``fclk`` has no spare
+register within reach.
+
+
+
 Port budgets
 ============
 

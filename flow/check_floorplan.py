@@ -436,6 +436,18 @@ def main():
                 if distance > worst:
                     worst, worst_cell = distance, name
             notes.append(f"spare reach {worst:.1f} um at most ({worst_cell})")
+
+            # every register's distance from its nearest spare flop
+            spare_flop_places = [((cells[f][0] + cells[f][2]) / 2, (cells[f][1] + cells[f][3]) / 2)
+                                 for f in spare_flops if f in cells]
+            distances = sorted(
+                min(abs((c0 + c1) / 2 - x) + abs((d0 + d1) / 2 - y) for x, y in spare_flop_places)
+                for name, (c0, d0, c1, d1) in cells.items()
+                if name in flops and name not in spare_names)
+            if distances:
+                notes.append(f"registers to the nearest spare flop: median {distances[len(distances) // 2]:.1f} um, "
+                             f"90% within {distances[int(0.9 * len(distances))]:.1f} um, worst {distances[-1]:.1f} um "
+                             f"({len(distances)} registers)")
         if worst_cell and worst > target["spare_distance"]:
             faults.append(f"{worst_cell} is {worst:.1f} um from the nearest spare group, over {target['spare_distance']} um")
 

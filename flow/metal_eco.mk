@@ -54,12 +54,14 @@ metal-eco-timing: $(metal_top)/final.odb
 	@cat $(metal_top)/reports/metal_eco_spares.txt
 	@grep -E '^Startpoint|^Endpoint|slack' $(metal_top)/reports/metal_eco_paths.txt
 
-# the revised top's layout, with the ECO's nets drawn over it
+# the revised top's layout, and its east strip with the ECO's nets alone
 metal-eco-final-image: $(metal_top)/final.png $(metal_top)/eco_nets.png
 $(metal_top)/final.png: $(metal_top)/final.def flow/common/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=mfm FLOW_INPUT=$< FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 \
 	  openroad -exit flow/common/picture.tcl > $(metal_top)/final_picture.log 2>&1
-$(metal_top)/eco_nets.png: $(metal_top)/final.def $(metal_top)/final.odb flow/common/picture.tcl
-	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=mfm FLOW_INPUT=$< FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 \
-	  FLOW_PICTURE_NETS="$$(tr '\n' ' ' < $(metal_top)/reports/metal_eco_nets.txt)" \
+$(metal_top)/eco_nets.def: $(metal_top)/final.def $(metal_top)/final.odb flow/eco_nets_def.py
+	@$(PYTHON) flow/eco_nets_def.py --def $< --nets $(metal_top)/reports/metal_eco_nets.txt --out $@
+$(metal_top)/eco_nets.png: $(metal_top)/eco_nets.def flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=mfm FLOW_INPUT=$< FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.06 \
+	  FLOW_PICTURE_AREA="300 0 334.1 120" \
 	  openroad -exit flow/common/picture.tcl > $(metal_top)/eco_nets_picture.log 2>&1

@@ -10,13 +10,12 @@ read_def $::env(FLOW_INPUT)
 set resolution 0.08
 if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} { set resolution $::env(FLOW_PICTURE_RESOLUTION) }
 
-# nets to show over the layout, such as an ECO's
-if {[info exists ::env(FLOW_PICTURE_NETS)]} {
-  foreach net $::env(FLOW_PICTURE_NETS) { select -type Net -name $net -highlight 0 }
-}
+# a part of the die only, in microns: x0 y0 x1 y1
+set area {}
+if {[info exists ::env(FLOW_PICTURE_AREA)]} { set area [list -area $::env(FLOW_PICTURE_AREA)] }
 
-save_image -resolution $resolution $::env(FLOW_PICTURE)
+save_image -resolution $resolution {*}$area $::env(FLOW_PICTURE)
 
 # The same without the supply nets, whose straps hide the cells, beside it
-save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution $resolution {*}$area -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   [file rootname $::env(FLOW_PICTURE)]_cells.png

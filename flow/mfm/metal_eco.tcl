@@ -125,6 +125,8 @@ expect $last_register SDFH {}
 expect $hold_register SDFH {}
 expect {top_rst_n$_DFF_P_} SDFH [list QN _07941_]
 expect _17310_ INV [list A _07941_ Y _10505_]
+report_checks -path_delay max -corner slow -from [get_pins $hold_register/CLK] -group_path_count 3 -fields {cap fanout} \
+  -digits 1 > $folder/metal_eco_hold_path_before.txt
 set group [lindex [nearest_groups $last_register] 0]
 set last_loaded [net_at $last_register D]
 set main_clock [net_at $last_register CLK]
@@ -271,6 +273,28 @@ read_spef $build_dir/final.spef
 report_clock_skew > $folder/final.skew
 report_clock_latency > $folder/final.latency
 stage_report final
+
+# the first-beat hold path again, and each rerouted net's wire against
+# the half perimeter of its pins
+report_checks -path_delay max -corner slow -from [get_pins $hold_register/CLK] -group_path_count 3 -fields {cap fanout} \
+  -digits 1 > $folder/metal_eco_hold_path_after.txt
+set dbu [$block getDbUnitsPerMicron]
+set report [open $folder/metal_eco_wires.txt w]
+puts $report "net\tpins\twire_um\thalf_perimeter_um"
+foreach name [lsort $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  puts $report [format "%s\t%d\t%.1f\t%.1f" $name [llength [$net getITerms]] [expr {[[$net getWire] getLength] / double($dbu)}] $span]
+}
+close $report
 
 # the new paths at SS and at FF
 file delete $folder/metal_eco_paths.txt
