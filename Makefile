@@ -171,6 +171,10 @@ power-breakdown:
 	  head -2 $(BUILD)/power_breakdown/$$level.txt; \
 	done
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the whole runs, for a
+# release after a change that moves the figures.
+SIGNOFF_RECORD ?=
+
 # Every level from a clean checkout to GDS and views, base and ECO, each
 # level's whole sign-off run on the base and ECO configurations, one at a
 # time, the project's own checks on the signed-off netlists, and the
@@ -190,7 +194,7 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for run in $(SIGNOFF_RUNS); do \
-	  $(SIGNOFF) run signoff/$$run.toml --out $(BUILD)/signoff/$$run -j $(SIGNOFF_THREADS) \
+	  $(SIGNOFF) run signoff/$$run.toml --out $(BUILD)/signoff/$$run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
 	    > $(BUILD)/signoff/$$run.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(BUILD)/signoff/$$run.log; \
 	done; \

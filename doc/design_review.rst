@@ -9,7 +9,8 @@ show with a failing case. The first review gave R1 to R9, and a second review of
 gave S1 to S4. D1 to D4 are faults found in the built design since, by the
 testbench and the layout flow. C1 and C2 trace the two throughput shortfalls
 to their causes, C3 the port budgets across the partition boundary and C4 the
-top's hold cells. P1 and P2 come from the power work of release 1.2. The fixes are part of *Dosso-MFM specification*
+top's hold cells. P1 and P2 come from the power work of release 1.2, and M1 to M5
+and H1 from the spare cells and the metal-only ECO of release 1.3. The fixes are part of *Dosso-MFM specification*
 and *Dosso-MFM interface*.
 
 Bench runs are named by their plusarg (``test=NAME``), and FIGURE lines are the
@@ -336,3 +337,91 @@ in the run table.
      - Run 29: the ingress's five worst setup paths with their launch and
        capture clock arrivals in releases 1.1 and 1.2, the tile's gate
        enables and macro clocks, and flat timing of the built design.
+   * - M1
+     - A metal-only change cannot add a register, so a change that needs one
+       relies on a spare flop within reach of the logic, clocked and on a
+       chain. A level with spare gates but no spare flop near a register
+       bank could not take such a change there.
+     - medium
+     - Every spare group holds a scan flop, on a chain of its level behind a
+       spare clock gate that opens in scan shift. The groups lie on a 20 um
+       grid in the partitions and a 24 um grid at the top. Measured on the
+       placed levels, the distance from a register to its nearest spare
+       flop is at most 22.5 um in the tile (median 10.3 um over 2,760
+       registers), 20.9 um in the ingress (median 9.8 um over 12,767) and
+       31.9 um at the top (median 12.9 um over 8,027).
+     - Run 31: the floorplan check on every level (``make
+       tile-check-floorplan``, ``ingress-check-floorplan``,
+       ``top-check-floorplan``), which prints these distances and holds
+       every register and gate within 25, 25 and 35 um of a complete group,
+       and its self-test on a broken spare layout (``make selftest``).
+   * - M2
+     - The first-beat enable of the revised design runs from the
+       synchronized hold bit and the new register through spare gates into
+       the drain assembler's offer and the slice's fill. Spares far from
+       the assembler would send it on a detour through the east strip, where
+       the stream's 256 data and 31 user outputs already crowd the routing.
+     - medium
+     - The ECO takes the spare group nearest the slice's tlast register
+       (``spare_24``, 2.6 um from it), so the new nets stay local. At SS the
+       worst path from the hold bit, into the assembler's pick gate, has
+       +561.9 ps before the ECO and +516.8 ps after it, on the flow's own
+       extraction. The new nets' wires are within 6% of the half perimeter
+       of their pins (``eco_hold_first_inverted`` 8.4 um against 7.9 um,
+       the register's output 26.0 um against 25.6 um).
+     - Run 31: ``metal_eco_hold_path_before.txt`` and ``_after.txt`` and
+       ``metal_eco_wires.txt`` of the ECO stage (``make metal-eco-final``),
+       and the sign-off run of ``mfm_metal_eco``.
+   * - M3
+     - Spare flops clocked in functional mode would take the sequence-wrap
+       ECO design over 75.0 mW, with 0.084 mW to spare in release 1.2, and
+       a tile counts four times.
+     - medium
+     - Spare flops share a spare clock gate, which one of them closes after
+       the first edge. A gate in every group was tried first and cost each
+       tile 64 uW more in its clock tree (21 more tree buffers), so
+       neighbouring groups share one: one gate in each partition and five
+       at the top. The spare cells themselves draw 0.44 uW in a tile,
+       0.56 uW in the ingress and 1.8 uW at the top in sign-off's
+       per-instance power, mostly leakage and the spare gates' clock pins.
+     - Run 31: sign-off power of every level, base and ECO, and of
+       ``mfm_metal_eco`` after the change (see the run for the figures).
+   * - M4
+     - The first-beat register has no reset pin of its own, and a spare
+       scan flop has none to offer. Without a reset through the logic, a
+       map could start after a core reset while the bit is set.
+     - high
+     - The register loads through the slice's main-register clock gate,
+       whose enable holds during reset, and its data is the NAND of the
+       core reset and the inverted tlast bit, so the core reset sets it to
+       "between maps". ``CTRL`` keeps its value through a core reset.
+     - The bench case ``core_reset`` of ``make hold-bench`` (the bit set
+       through a core reset; the first map after it does not start until
+       the bit clears), and the four-state check on the revised sign-off
+       netlist (``make metal-xcheck-netlist``), in run 32.
+   * - M5
+     - The slice's hold term keeps a waiting skid beat in the skid
+       register. Inside a map that would stop a started map in the middle.
+     - high
+     - The hold term takes the first-beat enable, so a skid beat inside a
+       map moves on, and a first beat in the skid register waits.
+     - The bench case ``skid`` of ``make hold-bench`` (the bit rising while
+       a beat waits in the skid register with ``tready`` low), and the
+       slice's own cases ``skid_first`` and ``skid_inside``. All three fail
+       on the released design (``make hold-bench-selftest``), except
+       ``skid_first``, whose rule is the same in both.
+   * - H1
+     - The top repaired hold to 10 ps against the partitions' views (596
+       hold buffers in release 1.2), because flat timing read the ingress's
+       request outputs 3.9 ps sooner than the ingress's fast view gives.
+     - medium
+     - The views were timed on the flow's own extraction, which reads about
+       8% more capacitance than sign-off's, so the fast view launched the
+       request outputs 2.4 to 3.0 ps late. A view of a routed level is now
+       timed on parasitics that openroad extracts from its DEF as sign-off
+       does, which leaves 0.8 to 1.3 ps between view and flat timing on
+       those paths, and the top repairs hold to 5 ps. The top now has 366
+       hold buffers, with the spare groups in place.
+     - Run 31: the five worst ingress-to-spine hold paths timed against the
+       old and new views and flat, the top rebuilt at 5 ps, and flat timing
+       of every design in run 32.

@@ -136,9 +136,3 @@ reason = "every register access completes in one cycle with an OKAY response, so
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer is taken when HTRANS is NONSEQ or SEQ, which HTRANS[1] alone decides; IDLE and BUSY are both ignored"
-
-# the revised design's stream-hold cases, a bench of the same top
-[[extra_bench]]
-top = "mfm_stream_hold_tb"
-files = ["build/stream_hold/tree/model/mfm_model_pkg.sv", "tb/stream_hold/mfm_stream_hold_tb.sv"]
-plusargs = ["+test=id", "+test=before_first", "+test=mid_map", "+test=first_beat_sweep", "+test=resume", "+test=skid", "+test=core_reset", "+test=empty_one_beat"]
