@@ -262,7 +262,9 @@ Hand-off views
 
 ``make handoff`` writes every view of the three levels into
 ``build/handoff/base/LEVEL/`` for the signed-off design and
-``build/handoff/eco/LEVEL/`` for the sequence-wrap ECO (see `ECO`_), with
+``build/handoff/eco/LEVEL/`` for the sequence-wrap ECO (see `ECO`_) and
+``build/handoff/revised/LEVEL/`` for the revised design (see `Revised
+design`_), with
 ``LEVEL`` standing for ``mfm_tile``, ``mfm_ingress`` or ``mfm``. It builds
 each level to GDS and views first, and copies the parasitics from each level's
 whole sign-off run, which must have been run before (``make signoff``, then
@@ -417,6 +419,55 @@ The ECO tile's and the ECO top's whole sign-off runs pass (SIGNOFF PASS for
 at SS and +6.7 ps of hold at FF; the ECO top reads the base top's +151.7 and
 +8.2 ps. The ECO changes 53 of the tile's 10,508 logic cells (48 added, 5
 removed), against 210 allowed, and the ECO top draws 74.92 mW.
+
+
+Revised design
+==============
+
+The revised design changes ``STREAM_HOLD`` and ``ID`` (*Dosso-MFM interface*,
+section Revised design) and is taken on the sequence-wrap design as a
+metal-only ECO of the top. Its RTL is a second patch,
+``eco/stream_hold.patch``, applied after ``eco/seq_wrap.patch`` to a copy of
+the sources in ``build/stream_hold/tree`` (``make hold-tree``). The ECO stage
+(``make metal-eco-final``, into ``build/metal_eco/mfm``) rewires spare cells
+of the routed sequence-wrap top and routes again only the nets whose pins
+changed. The partitions are the sequence-wrap ECO's, unchanged, GDS and
+views.
+
+For chip integration the block keeps every cell and its place, the fill,
+its outline, pins, clock entry and feed points. One clock sink moves: the
+spare flop that becomes the first-beat register leaves its spare clock gate
+for the slice's main-register clock. The layers whose shapes changed, from a
+comparison of the two tops' GDS layer by layer (``make metal-eco-layers``):
+
+=========  ===============  ===============
+layer      shapes removed   shapes added
+=========  ===============  ===============
+M2         114              129
+M3         76               121
+M4         33               80
+M5         26               63
+M6         12               25
+M7         5                9
+V1         59               71
+V2         70               107
+V3         31               67
+V4         15               50
+V5         12               22
+V6         6                13
+=========  ===============  ===============
+
+M1, the base layers and M8 and M9 are unchanged, and no cell placement
+differs. The nets routed again are listed in
+``build/metal_eco/mfm/reports/metal_eco_nets.txt``: 32 in all, 13 of them new
+nets between the spares and the logic they join, the others the nets that
+those pins left or joined, among them the slice's main-register clock leaf,
+one spare clock leaf and the spares' ties. Sign-off's ``frozen`` check counts
+the nets whose wiring differs (``nets_rerouted``) on its own.
+
+``make handoff`` writes the revised design's views into
+``build/handoff/revised/LEVEL/`` as for the other two builds, and the patches
+and the ECO script into ``build/handoff/revised/scripts/``.
 
 
 Known limits

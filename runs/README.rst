@@ -40,6 +40,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 28   all levels   power breakdown       -         -         -          -         -    -              `28-power-breakdown.rst`_
 29   all levels   sign-off, power       +45.1     0         +1.1       -         0    -              `29-power-recovery.rst`_
 30   all levels   release, empty build  +45.1     0         +1.1       -         0    -              `30-release-1.2.rst`_
+31   all levels   spares, metal ECO     +44.3     0         +0.04      -         0    -              `31-spares-and-metal-eco.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -72,3 +73,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _28-power-breakdown.rst: 28-power-breakdown.rst
 .. _29-power-recovery.rst: 29-power-recovery.rst
 .. _30-release-1.2.rst: 30-release-1.2.rst
+.. _31-spares-and-metal-eco.rst: 31-spares-and-metal-eco.rst
