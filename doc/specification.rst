@@ -1342,13 +1342,17 @@ of section Bank tile bring a tile's SRAMs to 13.1 mW (run 29). The SRAM views ar
 typical-only, so every power and IR figure is an estimate. The standard
 cells' power comes from the workload's activity on the final netlist.
 
-================  ============  ============  ========================
-level             release 1.1   release 1.2   where
-================  ============  ============  ========================
-``mfm_tile``      17.70 mW      15.57 mW      sign-off power
-``mfm_ingress``   9.25 mW       9.08 mW       sign-off power
-``mfm``, in all   83.51 mW      74.89 mW      sign-off power
-================  ============  ============  ========================
+================  ============  ============  ============  ========================
+level             release 1.1   release 1.2   release 1.3   where
+================  ============  ============  ============  ========================
+``mfm_tile``      17.70 mW      15.57 mW      15.62 mW      sign-off power
+``mfm_ingress``   9.25 mW       9.08 mW       8.97 mW       sign-off power
+``mfm``, in all   83.51 mW      74.89 mW      74.92 mW      sign-off power
+================  ============  ============  ============  ========================
+
+Release 1.3 adds the spare groups, whose own cells draw under 2 uW at any
+level. The tile's 0.05 mW more comes from its layout, a longer clock tree and
+more hold buffers, and the ingress's 0.11 mW less too (run 32).
 
 SLVT cells are at most 32% of all cells, and LVT is not restricted. The built
 design uses LVT cells only.
