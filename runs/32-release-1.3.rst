@@ -15,16 +15,16 @@ Sign-off
 
 Every configuration gave SIGNOFF PASS:
 
-=================  ==========  ============  ==========  ==========  ========
-configuration      checks      setup, SS     hold, FF    power       IR drop
-=================  ==========  ============  ==========  ==========  ========
-``mfm_tile``       26 passed   +97.1 ps      +8.8 ps     15.62 mW    0.38%
-``mfm_ingress``    25 passed   +44.3 ps      +7.2 ps     8.97 mW     0.20%
-``mfm``            28 passed   +146.9 ps     +0.04 ps    74.92 mW    1.04%
-``mfm_tile_eco``   28 passed   +35.6 ps      +8.8 ps     15.62 mW    0.38%
-``mfm_eco``        29 passed   +146.9 ps     +0.04 ps    74.95 mW    1.04%
+==================  ==========  ============  ==========  ==========  ========
+configuration       checks      setup, SS     hold, FF    power       IR drop
+==================  ==========  ============  ==========  ==========  ========
+``mfm_tile``        26 passed   +97.1 ps      +8.8 ps     15.62 mW    0.38%
+``mfm_ingress``     25 passed   +44.3 ps      +7.2 ps     8.97 mW     0.20%
+``mfm``             28 passed   +146.9 ps     +0.04 ps    74.92 mW    1.04%
+``mfm_tile_eco``    28 passed   +35.6 ps      +8.8 ps     15.62 mW    0.38%
+``mfm_eco``         29 passed   +146.9 ps     +0.04 ps    74.95 mW    1.04%
 ``mfm_metal_eco``  29 passed   +147.3 ps     +0.3 ps     74.95 mW    1.04%
-=================  ==========  ============  ==========  ==========  ========
+==================  ==========  ============  ==========  ==========  ========
 
 The top's worst hold path at FF in the functional mode enters at
 ``scan_in[46]``, whose budget the constraints set, and ends at a register
