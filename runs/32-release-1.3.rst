@@ -23,7 +23,7 @@ configuration       checks      setup, SS     hold, FF    power       IR drop
 ``mfm``             28 passed   +146.9 ps     +0.04 ps    74.92 mW    1.04%
 ``mfm_tile_eco``    28 passed   +35.6 ps      +8.8 ps     15.62 mW    0.38%
 ``mfm_eco``         29 passed   +146.9 ps     +0.04 ps    74.95 mW    1.04%
-``mfm_metal_eco``  29 passed   +147.3 ps     +0.3 ps     74.95 mW    1.04%
+``mfm_metal_eco``   29 passed   +147.3 ps     +0.3 ps     74.95 mW    1.04%
 ==================  ==========  ============  ==========  ==========  ========
 
 The top's worst hold path at FF in the functional mode enters at
