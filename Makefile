@@ -278,7 +278,8 @@ check:
 	@echo "CHECK PASS"
 
 check-benches:
-	$(MAKE) -j1 unit latency port-probe port-probe-selftest eco-bench eco-bench-selftest hold-bench hold-bench-selftest
+	$(MAKE) -j1 unit latency port-probe port-probe-selftest eco-bench eco-bench-selftest hold-bench hold-bench-selftest \
+	  regress-bench regress-bench-selftest
 
 define check_function_target
 check-function-$(1):

@@ -214,6 +214,8 @@ module mfm_ingress
   logic [3:0][1:0]               word_bank;
   logic [3:0]                    word_issue;
   logic [3:0]                    word_replace_only;
+  logic [1:0]                    word_far;
+  logic [1:0]                    held_released;
 
   assign lane_valid = {lane3_valid, lane2_valid, lane1_valid, lane0_valid};
   assign lane_data = {lane3_data, lane2_data, lane1_data, lane0_data};
@@ -224,23 +226,25 @@ module mfm_ingress
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     mfm_ingress_lane u_lane (
-      .clk         (clk),
-      .reset       (reset),
-      .scan_en     (scan_en),
-      .in_valid    (lane_valid[lane]),
-      .in_data     (lane_data[lane]),
-      .in_ready    (lane_ready[lane]),
-      .fresh_valid (fresh_valid[lane]),
-      .fresh_ctx   (fresh_ctx[lane]),
-      .fresh_epoch (fresh_epoch[fresh_ctx[lane]]),
-      .slot_valid  (slot_valid[lane]),
-      .slot_ctx    (slot_ctx[lane]),
-      .slot_epoch  (slot_epoch[lane]),
-      .word_valid  (word_valid[lane]),
-      .word_data   (word_data[lane]),
-      .word_hash   (word_hash[lane]),
-      .word_epoch  (word_epoch[lane]),
-      .word_pop    (word_pop[lane])
+      .clk           (clk),
+      .reset         (reset),
+      .scan_en       (scan_en),
+      .in_valid      (lane_valid[lane]),
+      .in_data       (lane_data[lane]),
+      .in_ready      (lane_ready[lane]),
+      .word_far      (word_far),
+      .held_released (held_released),
+      .fresh_valid   (fresh_valid[lane]),
+      .fresh_ctx     (fresh_ctx[lane]),
+      .fresh_epoch   (fresh_epoch[fresh_ctx[lane]]),
+      .slot_valid    (slot_valid[lane]),
+      .slot_ctx      (slot_ctx[lane]),
+      .slot_epoch    (slot_epoch[lane]),
+      .word_valid    (word_valid[lane]),
+      .word_data     (word_data[lane]),
+      .word_hash     (word_hash[lane]),
+      .word_epoch    (word_epoch[lane]),
+      .word_pop      (word_pop[lane])
     );
 
     assign word_ctx[lane] = word_data[lane][CTX_BIT];
@@ -337,6 +341,8 @@ module mfm_ingress
     .word_epoch          (word_epoch),
     .word_issue          (word_issue),
     .word_replace_only   (word_replace_only),
+    .word_far            (word_far),
+    .held_released       (held_released),
     .desc_take           (desc_valid & desc_ready),
     .desc_fresh          (desc_fresh),
     .desc_ctx            (desc_word[COUNT_W]),

@@ -11,6 +11,10 @@ module mfm_ingress_lane
   input  logic [LANE_W-1:0]       in_data,
   output logic                    in_ready,
 
+  // closing on a word two maps ahead of its context
+  input  logic [1:0]              word_far,
+  input  logic [1:0]              held_released,
+
   // word captured at the last edge, and the map it belongs to
   output logic                    fresh_valid,
   output logic                    fresh_ctx,
@@ -54,6 +58,9 @@ module mfm_ingress_lane
   logic              head_load;
   logic              skid_load;
   logic              skid_valid_next;
+  logic              far_hold;
+  logic              far_ctx;
+  logic              far_hold_next;
   logic [1:0]        head_word_epoch;
   logic [1:0]        skid_word_epoch;
   logic              head_clk;
@@ -70,6 +77,11 @@ module mfm_ingress_lane
   assign skid_load = accept & head_valid & ~head_advance;
   assign skid_valid_next = ~head_advance & (skid_valid | skid_load);
 
+  // A word of a map two ahead of its context's current one keeps the lane
+  // closed until the context's held map has drained, so that no word of the
+  // other context queues behind it.
+  assign far_hold_next = (accept & word_far[in_data[CTX_BIT]]) | (far_hold & ~held_released[far_ctx]);
+
   // map of a fresh word arrives one cycle after capture
   assign head_word_epoch = head_fresh ? fresh_epoch : head_epoch;
   assign skid_word_epoch = skid_fresh ? fresh_epoch : skid_epoch;
@@ -80,6 +92,7 @@ module mfm_ingress_lane
   always_ff @(posedge clk) begin
     if (reset) begin
       in_ready <= 1'b0;
+      far_hold <= 1'b0;
       head_valid <= 1'b0;
       head_fresh <= 1'b0;
       skid_valid <= 1'b0;
@@ -87,7 +100,8 @@ module mfm_ingress_lane
       first_valid <= 1'b0;
       last_valid <= 1'b0;
     end else begin
-      in_ready <= ~skid_valid_next;
+      in_ready <= ~skid_valid_next & ~far_hold_next;
+      far_hold <= far_hold_next;
       head_valid <= head_advance ? (skid_valid | accept) : (head_valid | accept);
       head_fresh <= accept & (~head_valid | head_advance);
       skid_valid <= skid_valid_next;
@@ -98,6 +112,9 @@ module mfm_ingress_lane
   end
 
   always_ff @(posedge clk) begin
+    if (accept) begin
+      far_ctx <= in_data[CTX_BIT];
+    end
     head_epoch <= (head_advance & skid_valid) ? skid_word_epoch : head_word_epoch;
     skid_epoch <= skid_word_epoch;
     if (head_advance) begin

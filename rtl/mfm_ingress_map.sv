@@ -25,6 +25,8 @@ module mfm_ingress_map
   input  logic [3:0][1:0]        word_epoch,
   output logic [3:0]             word_issue,
   output logic [3:0]             word_replace_only,
+  output logic [1:0]             word_far,
+  output logic [1:0]             held_released,
 
   // descriptors
   input  logic                   desc_take,
@@ -442,6 +444,23 @@ module mfm_ingress_map
 
   // ---------------------------------------------------------------------
   // accept side
+  logic [1:0][COUNT_W-1:0]   accept_sum_next;
+  logic [1:0][COUNT_W-1:0]   accept_received_next;
+  logic [1:0]                accept_end_next;
+  logic [1:0]                completed_next;
+
+  always_comb begin
+    for (int ctx = 0; ctx < 2; ctx++) begin
+      accept_received_next[ctx] = accept_received[ctx] + COUNT_W'(fresh_count[ctx]);
+      accept_sum_next[ctx] = accept_sum[ctx];
+      if (desc_fresh & (desc_ctx == 1'(ctx))) begin
+        accept_sum_next[ctx] = accept_sum[ctx] + desc_count;
+      end
+      accept_end_next[ctx] = (accept_end[ctx] & ~completed[ctx]) | (desc_fresh & (desc_ctx == 1'(ctx)) & desc_end);
+      completed_next[ctx] = accept_end_next[ctx] & (accept_sum_next[ctx] == accept_received_next[ctx]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       accept_sum <= '0;
@@ -449,14 +468,21 @@ module mfm_ingress_map
       accept_end <= '0;
       accept_epoch <= '0;
     end else begin
-      for (int ctx = 0; ctx < 2; ctx++) begin
-        accept_received[ctx] <= accept_received[ctx] + COUNT_W'(fresh_count[ctx]);
-        if (desc_fresh & (desc_ctx == 1'(ctx))) begin
-          accept_sum[ctx] <= accept_sum[ctx] + desc_count;
-        end
-        accept_end[ctx] <= (accept_end[ctx] & ~completed[ctx]) | (desc_fresh & (desc_ctx == 1'(ctx)) & desc_end);
-        accept_epoch[ctx] <= fresh_epoch[ctx];
-      end
+      accept_received <= accept_received_next;
+      accept_sum <= accept_sum_next;
+      accept_end <= accept_end_next;
+      accept_epoch <= fresh_epoch;
+    end
+  end
+
+  // A word taken at the coming edge belongs to a map two ahead of its
+  // context's current one when both the held map and the next have been
+  // taken in full. Its lane then closes at once, because a word of the other
+  // context behind it could belong to a map that must leave first.
+  always_comb begin
+    for (int ctx = 0; ctx < 2; ctx++) begin
+      word_far[ctx] = 2'(fresh_epoch[ctx] + 2'(completed_next[ctx]) - issue_epoch[ctx] - 2'(release_ctx[ctx])) >= 2'd2;
+      held_released[ctx] = release_ctx[ctx];
     end
   end
 

@@ -58,6 +58,8 @@ module mfm_regs #(
   logic               read_clk;
   logic [31:0]        read_word;
   logic               core_running;
+  logic [2:0]         running_delay;
+  logic               counts_valid;
   logic [COUNT_W-1:0] maps_sync;
   logic [COUNT_W-1:0] overflow_maps_sync;
   logic [COUNT_W-1:0] pairs_sync;
@@ -162,9 +164,18 @@ module mfm_regs #(
     );
   end
 
-  assign maps = gray_to_binary(maps_sync);
-  assign overflow_maps = gray_to_binary(overflow_maps_sync);
-  assign pairs = gray_to_binary(pairs_sync);
+  // Counters read 0 from the cycle in which the core reset is seen until
+  // three cycles after its release is seen. The core clears them four clk
+  // edges after the reset, and the wait covers those edges and the bits'
+  // crossing, so a read never decodes a mixture of the old count and 0.
+  always_ff @(posedge fclk) begin
+    running_delay <= {running_delay[1:0], core_running};
+  end
+
+  assign counts_valid = core_running && (&running_delay);
+  assign maps = counts_valid ? gray_to_binary(maps_sync) : '0;
+  assign overflow_maps = counts_valid ? gray_to_binary(overflow_maps_sync) : '0;
+  assign pairs = counts_valid ? gray_to_binary(pairs_sync) : '0;
 
   // read data, loaded at the end of the address phase
   always_comb begin

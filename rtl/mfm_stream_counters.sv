@@ -19,13 +19,22 @@ module mfm_stream_counters #(
 
   logic [3:0] backlog;
   logic       pair_step;
+  logic [2:0] count_reset_n;
+
+  // The Gray counters clear four edges after the core reset, so that the
+  // register block has seen the reset, and reads 0, before any bit of a
+  // counter changes. Cleared on one edge, the bits cross apart and an fclk
+  // edge between them would read a count that never existed.
+  always_ff @(posedge clk) begin
+    count_reset_n <= {count_reset_n[1:0], rst_n};
+  end
 
   // maps and flagged maps
   mfm_gray_counter #(
     .WIDTH (WIDTH)
   ) u_maps (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (count_reset_n[2]),
     .scan_en   (scan_en),
     .increment (last_accepted),
     .gray      (maps_gray)
@@ -35,7 +44,7 @@ module mfm_stream_counters #(
     .WIDTH (WIDTH)
   ) u_overflow_maps (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (count_reset_n[2]),
     .scan_en   (scan_en),
     .increment (overflow_accepted),
     .gray      (overflow_maps_gray)
@@ -56,7 +65,7 @@ module mfm_stream_counters #(
     .WIDTH (WIDTH)
   ) u_pairs (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (count_reset_n[2]),
     .scan_en   (scan_en),
     .increment (pair_step),
     .gray      (pairs_gray)

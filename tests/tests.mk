@@ -4,6 +4,7 @@
 
 tests_mk_dir := $(dir $(lastword $(MAKEFILE_LIST)))
 include $(tests_mk_dir)../tools/checks.mk
+include $(tests_mk_dir)regress.mk
 
 .PHONY: scan-sim-tile scan-sim-ingress scan-sim-top scan-sim-selftest xcheck xcheck-selftest xcheck-netlist \
   flat-timing flat-timing-selftest
