@@ -128,12 +128,12 @@ ingress's 97.1 ps after the entry.
 Resets
 ======
 
-``rst_n`` is the engine reset. It can be asserted at any time, for at least one
-``clk`` cycle with ``clk`` running, and the block synchronizes it. ``frst_n``
-must come from the fabric asserted and released on ``fclk``, like the AHB
-master's reset, because the register block uses it without a synchronizer.
-At power-up both resets are asserted together for at least four ``fclk`` cycles
-with both clocks running.
+``rst_n`` is the engine reset. It can be asserted at any time, is held low for
+at least four ``clk`` cycles with ``clk`` running, and is synchronized inside
+the block. ``frst_n`` must come from the fabric asserted and released on
+``fclk``, like the AHB master's reset, because the register block uses it
+without a synchronizer. At power-up both resets are asserted together for at
+least four ``fclk`` cycles with both clocks running.
 
 The parser and the host writer must be reset together with the core, whenever
 ``rst_n`` is asserted. After a core reset both contexts start a new map on the
@@ -144,9 +144,10 @@ alone does not affect the core or its traffic.
 reset          domain         timing at the pin                   neighbours
 =============  =============  ==================================  ===================================
 ``rst_n``      ``clk``        none, synchronized inside; the      the parser and the host writer are
-                              core runs from the sixth ``clk``    reset with it and start both
-                              edge after release (seventh when    contexts at a new map
-                              the first stage resolves late)
+                              ports take a word from the seventh  reset with it and start both
+                              ``clk`` edge after release (eighth  contexts at a new map
+                              when the first stage resolves
+                              late)
 ``frst_n``     ``fclk``       1,100 ps after the ``fclk`` edge,   the fabric's AHB master, released
                               asserted and released on ``fclk``   on the same edge
 =============  =============  ==================================  ===================================
@@ -493,8 +494,10 @@ Known limits
   race.
 * A context's next map waits at the lanes until the previous map on that
   context has been streamed. A descriptor of such a map also holds up the
-  descriptors behind it.
-* ``PAIRS`` may trail the stream by a few ``clk`` cycles while pairs are
-  streamed, and is exact once the stream is idle.
+  descriptors behind it, and a word of the map after it closes its lane until
+  then.
+* ``PAIRS`` may trail the stream by at most eight ``clk`` cycles while pairs
+  are streamed, and is exact once the stream has been idle for that long and
+  three ``fclk`` cycles more.
 * A core reset loses all maps in progress, including a map that was partly
   streamed.

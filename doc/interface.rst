@@ -277,15 +277,24 @@ descriptors.
 * A word of the held context's next map stops its lane once it has passed the
   lane's hash stages. The lane takes at most three more words behind it and
   then holds ``ready`` low, while the other lanes go on.
+* Once the held map's next map has also been taken in full (all its entries
+  and its end descriptor), the parser can send words of the map after that. A
+  lane that takes such a word holds ``ready`` low from the edge that takes it,
+  and takes no word behind it, until the held map has been streamed. The word
+  then belongs to the next map of the context's new held map, and the rule
+  above applies to it.
 * The block takes the first descriptor of the held context and then holds
   ``desc_ready`` low until the held map has been streamed. The descriptor port
   is a single queue, so such a descriptor also holds up any descriptor behind
   it.
 * Descriptors of the other context are taken as usual while the held map waits
   to be streamed.
+* Besides that, ``desc_ready`` can be low in the cycle after any taken
+  descriptor.
 
 A map whose words and descriptors are all taken while the previous map of its
-context is held ends only once the held map has been streamed.
+context is held ends at the ``clk`` edge after the held map's ``tlast`` beat is
+taken.
 
 
 Stream
@@ -349,35 +358,39 @@ sequence-wrap ECO   ``new_seq - stored_seq``, taken modulo 2^16 as a signed
 =================== ===========================================================
 
 In both builds an equal number is not newer, so the entry that reached the bank
-first stays. In the base design the map therefore holds the entry with the
-largest number, which is the one sent last only while the numbers of a message
-do not wrap.
+first stays, unless the map doubles between the two entries, when either may
+stay. A map can double while it holds only a few keys, because its count
+includes the inserts in flight. In the base design the map therefore holds the
+entry with the largest number, which is the one sent last only while the
+numbers of a message do not wrap.
 
 In the ECO design the numbers may count through ``0xFFFF`` to ``0x0000`` and on.
 The map holds the entry sent last in wire order as long as the numbers of each
 key and tag in a message span less than ``0x8000``, which a message of at most
 32,768 entries always meets. Two numbers exactly ``0x8000`` apart are not newer
-than each other either way, so the first to reach the bank stays, like equal
-numbers.
+than each other either way, so they behave like equal numbers.
 
 The table shows what the drained map holds when two entries of one key and tag
 are sent on one lane in one message, first the one on the left.
 
-============= ============= ============================ ============================
-first entry   second entry  base design holds            sequence-wrap ECO holds
-============= ============= ============================ ============================
-``0xFFFF``    ``0x0001``    first (``0xFFFF``)           second (``0x0001``)
-``0x0001``    ``0xFFFF``    second (``0xFFFF``)          first (``0x0001``)
-``0x0000``    ``0x7FFF``    second (``0x7FFF``)          second (``0x7FFF``)
-``0x7FFF``    ``0x0000``    first (``0x7FFF``)           first (``0x7FFF``)
-``0x0000``    ``0x8000``    second (``0x8000``)          first (``0x0000``)
-``0x8000``    ``0x0000``    first (``0x8000``)           first (``0x8000``)
-``0x4000``    ``0x4000``    first                        first
-============= ============= ============================ ============================
+============= ============= ================================ ============================================
+first entry   second entry  base design holds                sequence-wrap ECO holds
+============= ============= ================================ ============================================
+``0xFFFF``    ``0x0001``    first (``0xFFFF``)               second (``0x0001``)
+``0x0001``    ``0xFFFF``    second (``0xFFFF``)              first (``0x0001``)
+``0x0000``    ``0x7FFF``    second (``0x7FFF``)              second (``0x7FFF``)
+``0x7FFF``    ``0x0000``    first (``0x7FFF``)               first (``0x7FFF``)
+``0x0000``    ``0x8000``    second (``0x8000``)              first (``0x0000``), either if the map
+                                                             doubles between them
+``0x8000``    ``0x0000``    first (``0x8000``)               first (``0x8000``), either if the map
+                                                             doubles between them
+``0x4000``    ``0x4000``    first, either if the map         first, either if the map doubles between
+                            doubles between them             them
+============= ============= ================================ ============================================
 
 When the two entries come on different lanes, the outcome is the same except
 for equal numbers and, in the ECO design, numbers ``0x8000`` apart. For those
-the entry that reaches its bank first stays, and which one that is is free.
+either entry may stay, because which one reaches its bank first is free.
 
 
 Registers
@@ -412,17 +425,20 @@ The upper 16 bits of the counters read 0.
 
 * ``STREAM_HOLD``, while set, lets no new stream beat be presented. A beat
   already presented stays until it is taken. The core sees a change of the bit
-  within three ``clk`` cycles of the write's data phase.
+  within three ``clk`` cycles of the write's data phase. The stream follows a
+  change of the bit from the fifth ``clk`` edge after the write's data phase
+  ends.
 * ``CORE_RESET`` reads 1 while the core is in reset. It follows the core within
   three ``fclk`` cycles.
 * ``MAPS``, ``OVERFLOW_MAPS`` and ``PAIRS`` count in the core and are cleared by
-  the core reset only. A read returns the count within three ``fclk`` cycles.
-  All three move by one at a time, so a read during a change returns the value
-  before or after it.
+  the core reset only. A read returns a value that the count held in the
+  three ``fclk`` cycles before the read's data phase. All three move by one at
+  a time, so a read during a change returns the value before or after it. A
+  read around a core reset returns the count before the reset or 0.
 * A beat of two pairs is counted into ``PAIRS`` one pair a cycle, so while
-  pairs are streamed ``PAIRS`` may trail the pairs taken by a few ``clk``
-  cycles. It is exact once the stream has been idle for those few ``clk``
-  cycles and three ``fclk`` cycles more.
+  pairs are streamed ``PAIRS`` may trail the pairs taken by at most eight
+  ``clk`` cycles. It is exact once the stream has been idle for that long
+  and three ``fclk`` cycles more.
 
 
 Revised design
@@ -445,18 +461,20 @@ register            base and sequence-wrap ECO         revised design
 
 The rest of `Registers`_ holds for the revised design as well. A beat already
 presented stays until it is taken, and the core sees a change of the bit in the
-same time. An empty map is a single first beat and waits like any other. As
-``CTRL`` keeps its value through a core reset, the first map after the reset
-also waits while the bit is set.
+same time. The first beat of a map follows a change of the bit from the same
+edge as the stream does in the other builds. An empty map is a single first
+beat and waits like any other. As ``CTRL`` keeps its value through a core
+reset, the first map after the reset also waits while the bit is set.
 
 
 Resets
 ======
 
 ``rst_n`` resets the core, which is all of the block but the register block.
-``frst_n`` resets the register block. The parser and the host writer are reset
-together with the core. At power-up both resets are asserted together for at
-least four ``fclk`` cycles with both clocks running.
+Outside ``test_mode`` it is held low for at least four ``clk`` cycles with
+``clk`` running. ``frst_n`` resets the register block. The parser and the host
+writer are reset together with the core. At power-up both resets are asserted
+together for at least four ``fclk`` cycles with both clocks running.
 
 Edges in the table below are rising ``clk`` edges counted from the change of
 ``rst_n``.
@@ -471,8 +489,8 @@ Edges in the table below are rising ``clk`` edges counted from the change of
    * - ``laneN_ready``, ``desc_ready``
      - May stay high up to the fourth edge after ``rst_n`` falls, and are low
        after it. Words taken before that are lost. They stay low through the
-       fifth edge after ``rst_n`` rises and can be high from the sixth (the
-       seventh when the synchronizer resolves late).
+       sixth edge after ``rst_n`` rises and take a word from the seventh (the
+       eighth when the synchronizer resolves late).
      - Not affected.
    * - ``m_axis_*``
      - ``tvalid`` is low after the fourth edge. A map that was partly streamed
@@ -512,8 +530,9 @@ bucket, context or resource, the outcome or that the order is free.
      - The newer entry (`Replace rule`_) stays, whichever arrives first.
    * - Two lanes carry the same key and tag with equal sequence numbers, or in
        the ECO design with numbers ``0x8000`` apart.
-     - The entry that reaches its bank first stays and the later one is kept
-       out. Which one that is depends on arrival, and the order is free.
+     - The entry that reaches its bank first stays, or either when the map
+       doubles between them (`Replace rule`_). Which one reaches it first
+       depends on arrival, and the order is free.
    * - A probe reaches a bucket whose write from an earlier insert is still
        pending.
      - The probe waits for that write, or takes the row from the in-flight
@@ -531,9 +550,13 @@ bucket, context or resource, the outcome or that the order is free.
      - They are held until the ended map has been streamed. The parser must not
        start the next map before all entries and the end descriptor of the
        previous one were taken.
+   * - A context's map is held, its next map has been taken in full, and a
+       word of the map after that arrives on a lane.
+     - The lane takes that word and then nothing until the held map has been
+       streamed. Maps still leave in the order in which they ended.
    * - A map ends and waits to be streamed, and a descriptor of the other
        context arrives.
-     - It is taken at once, unless a held descriptor of the waiting context is
+     - It is taken as usual, unless a held descriptor of the waiting context is
        ahead of it on the port.
    * - A map ends while the other context's map is still streaming.
      - It waits until that map's last beat is taken. Only one map is streamed
@@ -541,7 +564,8 @@ bucket, context or resource, the outcome or that the order is free.
    * - Both contexts' maps end.
      - Maps leave in the order in which they ended. When both end in the same
        cycle, context 0 leaves first. A map that completed while the previous
-       map of its context was held ends when that map has been streamed.
+       map of its context was held ends at the ``clk`` edge after the held
+       map's ``tlast`` beat is taken.
    * - The stream is back-pressured (``tready`` low or ``STREAM_HOLD`` set).
      - The presented beat stays. Entries of the streaming context's next map
        wait at their lanes, while the other context goes on filling and growing its map. If it
@@ -578,7 +602,8 @@ Tile *k* has bits ``[6k +: 6]``. The lengths of the tile and top chains are
 those of the stitched layout, and every chain holds at most 1,000 flops.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-10 ns. In ``func`` mode both are 0.
+10 ns. In ``func`` mode both are 0. After scan shift both resets are asserted
+before the block runs in ``func`` mode.
 
 
 Partition ports

@@ -109,9 +109,9 @@ other, so the crossing paths are held to a maximum delay of one ``clk`` period.
 A stream beat can carry two pairs, but the ``PAIRS`` counter must also step by
 one at a time. The accepted pairs therefore go into a small backlog, and the
 Gray counter takes one pair from it in each cycle. The assembler packs at most
-one pair a cycle, so the backlog stays at a few pairs and ``PAIRS`` trails the
-stream by a few ``clk`` cycles at most. `Resets`_ lists what each side does when
-one clock domain is reset.
+one pair a cycle, so the backlog stays small and the lag of ``PAIRS`` behind the
+stream is bounded (*Dosso-MFM interface*, section Registers). `Resets`_ lists
+what each side does when one clock domain is reset.
 
 
 Data path
@@ -608,6 +608,17 @@ map number is not yet the context's current one. A lane goes on taking words
 until its input register, skid slot and both hash stages hold one each, and then
 holds ``ready`` low. The other lanes go on.
 
+Once the held map's next map has also been taken in full, the parser may send
+words of the map after that. A lane that takes such a word holds ``ready`` low
+from that edge and takes nothing behind it until the held map has drained.
+Otherwise a word of the other context could queue behind it. That word could
+belong to a map that ended before the held map's successor and so must leave
+first, while the word ahead of it can issue only after that successor has
+drained, and the block would stop for good. When the held map has drained, its
+successor ends and is held in turn, and the word waits like any other word of
+the held context's next map. With this rule every map that the parser sends
+under the rules of *Dosso-MFM interface* is streamed.
+
 Descriptors follow these rules.
 
 * A descriptor of a free context is taken as usual, also while the other
@@ -949,9 +960,10 @@ inside ``mfm_reset_sync``.
 release on a clock edge. The result, ``core_rst_n``, goes to each partition's
 ``rst_n`` port and to the top. The ingress, each tile and the top register it
 once more in a local flop and drive their logic from that flop, so all core
-logic enters and leaves reset in the same cycle. The partitions time their
-``rst_n`` port as a data input. In ``test_mode`` the synchronizer passes the
-pin straight through.
+logic enters and leaves reset in the same cycle. Only the Gray counters of the
+stream counts enter and leave it later (`Crossings under reset`_). The
+partitions time their ``rst_n`` port as a data input. In ``test_mode`` the
+synchronizer passes the pin straight through.
 
 ====================================== ============================================
 event                                  clk edges after the pin changes
@@ -1020,8 +1032,13 @@ Crossings under reset
      - fabric reset alone
    * - ``MAPS``, ``OVERFLOW_MAPS``, ``PAIRS``
      - ``clk`` to ``fclk``
-     - The Gray counters and the pairs backlog clear on ``clk``, and the
-       ``fclk`` side follows them to 0 within three ``fclk`` cycles.
+     - The pairs backlog clears on the edge on which the core takes its reset
+       values.
+       The Gray counters clear four ``clk`` edges after the top's local reset
+       flop falls, through three more stages behind it. The ``fclk`` side
+       reads all three as 0 from the cycle in which the synchronized
+       ``CORE_RESET`` bit shows the reset until three ``fclk`` cycles after it
+       shows the release.
      - The synchronizer flops have no reset and keep following the counters.
    * - ``STATUS.CORE_RESET``
      - ``clk`` to ``fclk``
@@ -1034,6 +1051,18 @@ Crossings under reset
        so the core sees the held value as it leaves reset.
      - The ``fclk`` side clears, and the ``clk`` side sees 0 within three
        ``clk`` cycles.
+
+The counters clear late so that a read never decodes a mixture of the old
+count and 0. The reset bit and each counter bit cross with at most one ``clk``
+period of delay (1.25 ns), and an ``fclk`` edge (2.5 ns period) that meets a
+changing bit can resolve either way. The reset bit must therefore lead the
+first change of a counter bit by more than 1.25 + 2.5 = 3.75 ns, and four
+``clk`` periods (5 ns) give that. At the release, the three ``fclk`` cycles
+more let the cleared bits pass their synchronizers before the counters are
+read again, and a core reset of at least four ``clk`` cycles leaves 3.75 ns
+to spare. A step that is under way when the core enters reset, from a
+``tlast`` beat accepted just before it or the pair that leaves the backlog on
+that edge, is still counted.
 
 The power-up sequence of the two resets is given in *Dosso-MFM interface*,
 section Resets.
