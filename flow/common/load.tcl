@@ -57,3 +57,12 @@ set hold_repair_options {}
 if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
   source $::env(FLOW_TOOL_SETTINGS)
 }
+
+# Inputs that a level names get extra hold in the repair only, as the
+# level's own constraints count them from another clock reference than flat
+# timing does.
+proc tighten_input_hold {} {
+  global input_hold_ports input_hold_extra
+  if {![info exists input_hold_extra]} return
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_extra}] [get_ports $input_hold_ports]
+}

@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+tighten_input_hold
 set folder $build_dir/reports
 file mkdir $folder
 lassign [split $signal_layers -] bottom_layer top_layer

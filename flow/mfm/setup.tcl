@@ -68,6 +68,15 @@ set routing_adjustment 0.25
 # repair's margin.
 set hold_margin 5
 
+# Flat timing counts the input delays from the mean clock arrival of every
+# register, the partitions' included, and that came 10 ps before the top's
+# own mean. The ports that end on top registers (the top's clk scan chains
+# and the stream's ready) are therefore repaired with 15 ps more hold.
+set input_hold_ports {}
+foreach bit {38 39 40 41 42 43 44 45 46 47} { lappend input_hold_ports "scan_in\[$bit\]" }
+lappend input_hold_ports m_axis_tready
+set input_hold_extra 15
+
 # Hold repair pads only the ends that miss the margin. Launch and capture
 # share little of the top's tree, so the derates take about 10 ps from every
 # transfer, and padding ends that already met the margin added about 1,300

@@ -11,6 +11,7 @@ source flow/$design/clock.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.$flow_mode.sdc
 set_propagated_clock [all_clocks]
+tighten_input_hold
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
