@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+tighten_input_hold
 set folder $build_dir/reports
 lassign [split $signal_layers -] bottom_layer top_layer
 
@@ -21,12 +22,25 @@ proc repair_and_place {} {
   global_connect
 }
 
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
 # Detailed route, and timing on its extracted parasitics. The database is
 # written ahead of extraction, which in OpenROAD drops the router's metal
 # patches.
 proc route_and_extract {} {
   global folder build_dir bottom_layer top_layer extraction_rules
   detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+  # A call that stops with violations left is continued from its wires, at
+  # most twice. The ingress's east pins once left 45 of them in one call.
+  for {set call 1} {$call <= 2 && [route_violations $folder/route_drc.rpt] > 0} {incr call} {
+    detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
   check_antennas -report_file $folder/route_antenna.rpt
   write_db $build_dir/route.odb
   write_def $build_dir/route.def
