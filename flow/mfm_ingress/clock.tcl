@@ -4,6 +4,32 @@
 create_ndr -name clock_double -width {M5:M6 *2} -spacing {M5:M6 *2}
 set_cts_config -apply_ndr half
 
+# Placement leaves most clock gates next to their enable logic, a mean of
+# 100 um and up to 170 um from the registers that they clock, and the
+# branch behind a rehash entry's gate then came about 30 ps after the rest
+# of the tree, which every level above balances to. Each gate is moved to
+# the centroid of its registers before the tree is built.
+set block [ord::get_db_block]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    if {[$pin getInst] eq $inst} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr moved_gates
+}
+detailed_placement
+puts "clock: $moved_gates clock gates moved to their registers"
+
 # Skew is bounded, or the tree builder spends it on timing. The top balances
 # against one latency for the whole strip, so the bound is tighter than the
 # tile's: at 50 ps the registers spread over 29 ps, at 20 ps over 16 ps.
