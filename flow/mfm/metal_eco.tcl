@@ -114,6 +114,78 @@ proc port_copy {port_name} {
   error "metal eco: port $port_name has no input buffer"
 }
 
+# The nets of the top that hold a set of the given nets all low, as
+# {net {indices}}, found from the cells' Liberty functions. The cones grow
+# from the given nets through logic cells whose every input is already in
+# them, and each net is evaluated for every pattern of its support.
+proc low_terms {inputs} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  set support [dict create]
+  foreach net $inputs index [lsearch -all $inputs *] { dict set support $net [list $index] }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isCore] || [regexp {^(SDF|DFF|ICG|TIE|FILL|TAP|DECAP)} [$master getName]]} continue
+      set output ""
+      set complete 1
+      set reached {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} { set output [$net getName]; continue }
+        if {[dict exists $support [$net getName]]} {
+          set reached [lsort -unique -integer [concat $reached [dict get $support [$net getName]]]]
+        } else {
+          set complete 0
+        }
+      }
+      if {!$complete || ![llength $reached] || $output eq "" || [dict exists $support $output]} continue
+      dict set support $output $reached
+      dict set drivers $output $inst
+      set grown 1
+    }
+  }
+  set terms {}
+  foreach net [dict keys $drivers] {
+    set reached [dict get $support $net]
+    set low 1
+    for {set pattern 0} {$pattern < (1 << [llength $reached]) && $low} {incr pattern} {
+      set values [dict create]
+      foreach index $reached bit [lsearch -all $reached *] { dict set values [lindex $inputs $index] [expr {($pattern >> $bit) & 1}] }
+      if {[net_value $net drivers values] != ($pattern == 0)} { set low 0 }
+    }
+    if {$low} { lappend terms [list $net $reached] }
+  }
+  return $terms
+}
+
+# a net's value in one pattern, from its driver's Liberty function
+proc net_value {net drivers_name values_name} {
+  upvar $drivers_name drivers $values_name values
+  if {[dict exists $values $net]} { return [dict get $values $net] }
+  set inst [dict get $drivers $net]
+  set expression ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+      set expression [get_property $port function]
+    }
+  }
+  if {$expression eq ""} { error "metal eco: [$inst getName] has no function" }
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isOutputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL"} continue
+    set bit [net_value [$input getName] drivers values]
+    set expression [regsub -all "\\m[[$iterm getMTerm] getName]\\M" $expression $bit]
+  }
+  set bit [expr [string map {* && + || ^ ^} $expression] ? 1 : 0]
+  dict set values $net $bit
+  return $bit
+}
+
 # Stream hold, from the spare group nearest the slice's tlast register. Its
 # flop holds "a map's first beat is next" (between_maps). It is hung on the
 # main register's gated clock, loaded with the tlast bit of every beat that
@@ -123,15 +195,22 @@ set last_register {u_stream_slice.main_beat[258]$_DFF_P_}
 set hold_register {u_stream_hold_sync.stage2$_DFF_P_}
 expect $last_register SDFH {}
 expect $hold_register SDFH {}
-expect {top_rst_n$_DFF_P_} SDFH [list QN _07941_]
-expect _17310_ INV [list A _07941_ Y _10505_]
+expect {top_rst_n$_DFF_P_} SDFH {}
 report_checks -path_delay max -corner slow -from [get_pins $hold_register/CLK] -group_path_count 3 -fields {cap fanout} \
   -digits 1 > $folder/metal_eco_hold_path_before.txt
 set group [lindex [nearest_groups $last_register] 0]
 set last_loaded [net_at $last_register D]
 set main_clock [net_at $last_register CLK]
 set hold_inverted [net_at $hold_register QN]
-set core_running [nearest_copy _10505_ ${group}_nand0]
+
+# The core reset's true value comes from an inverter on the local reset
+# flop's QN.
+set reset_inverter ""
+foreach iterm [[$block findNet [net_at {top_rst_n$_DFF_P_} QN]] getITerms] {
+  if {[regexp {^INVx} [[[$iterm getInst] getMaster] getName]]} { set reset_inverter [[$iterm getInst] getName]; break }
+}
+if {$reset_inverter eq ""} { error "metal eco: no inverter reads the local reset flop" }
+set core_running [nearest_copy [net_at $reset_inverter Y] ${group}_nand0]
 
 # The synchronized hold bit reaches the assembler's offer and the slice's
 # fill and skid terms, and the next flop's scan input, with no buffer.
@@ -160,45 +239,73 @@ rewire ${group}_inv1 Y eco_hold_first_inverted
 foreach {inst pin} $hold_loads { rewire $inst $pin eco_hold_first_inverted }
 set hold_group $group
 
-# ID, from the two spare groups nearest the AHB read data. Word 0 is decoded
-# from the address bits (_10541_ is already haddr[9:4] ORed), bit 0 of the
-# read data loses the ID term and bit 1 gains it, gated by the fabric reset
-# as the register's own data is.
+# ID, from the two spare groups nearest the AHB read data. Bit 0 of the read
+# data loses the ID term and bit 1 gains it, gated by the fabric reset as
+# the register's own data is. Word 0 is the AND of the fewest nets of the
+# read decode that hold all of haddr[11:2] low between them.
 set data_register_0 {u_regs.ahb_hrdata[0]$_SDFF_PP0_}
 set data_register_1 {u_regs.ahb_hrdata[1]$_SDFF_PP0_}
 expect $data_register_0 SDFH {}
 expect $data_register_1 SDFH {}
-expect _17346_ OR3 [list Y _10541_]
-set address_middle _10541_
 set read_data_0 [net_at $data_register_0 D]
 set read_data_1 [net_at $data_register_1 D]
 lassign [lsearch -all -inline -not -exact [nearest_groups $data_register_0] $hold_group] group other_group
 set fabric_running [nearest_copy [port_copy frst_n] ${other_group}_select]
 
-rewire ${group}_nor0 A [port_copy {ahb_haddr[2]}]
-rewire ${group}_nor0 B [port_copy {ahb_haddr[3]}]
-rewire ${group}_nor0 Y eco_id_low_clear
-rewire ${group}_nor1 A [port_copy {ahb_haddr[10]}]
-rewire ${group}_nor1 B [port_copy {ahb_haddr[11]}]
-rewire ${group}_nor1 Y eco_id_high_clear
-rewire ${group}_nand0 A eco_id_low_clear
-rewire ${group}_nand0 B eco_id_high_clear
-rewire ${group}_nand0 Y eco_id_edge_set
-rewire ${group}_inv0 A $address_middle
-rewire ${group}_inv0 Y eco_id_middle_clear
-rewire ${group}_inv1 A eco_id_edge_set
-rewire ${group}_inv1 Y eco_id_edge_clear
-rewire ${group}_nand1 A eco_id_middle_clear
-rewire ${group}_nand1 B eco_id_edge_clear
-rewire ${group}_nand1 Y eco_id_not_selected
+set word_bits [lmap bit {2 3 4 5 6 7 8 9 10 11} { port_copy "ahb_haddr\[$bit\]" }]
+set terms [lsort -decreasing -command {apply {{a b} { expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]} }}} \
+  [low_terms $word_bits]]
+set cover {}
+set covered {}
+while {[llength $covered] < [llength $word_bits]} {
+  set best ""
+  set best_gain 0
+  foreach term $terms {
+    set gain 0
+    foreach index [lindex $term 1] { if {$index ni $covered} { incr gain } }
+    if {$gain > $best_gain} { set best $term; set best_gain $gain }
+  }
+  if {$best eq ""} { error "metal eco: the read decode's nets do not cover haddr\[11:2\] all low" }
+  lappend cover [lindex $best 0]
+  set covered [lsort -unique -integer [concat $covered [lindex $best 1]]]
+}
+puts "metal eco: word 0 is haddr\[11:2\] all low on [join $cover {, }]"
+switch [llength $cover] {
+  1 {
+    set selected [lindex $cover 0]
+    rewire ${group}_inv0 A $selected
+    rewire ${group}_inv0 Y eco_id_not_selected
+  }
+  2 {
+    rewire ${group}_nand0 A [lindex $cover 0]
+    rewire ${group}_nand0 B [lindex $cover 1]
+    rewire ${group}_nand0 Y eco_id_not_selected
+    set selected eco_id_selected
+    rewire ${group}_inv0 A eco_id_not_selected
+    rewire ${group}_inv0 Y eco_id_selected
+  }
+  3 {
+    rewire ${group}_nand0 A [lindex $cover 0]
+    rewire ${group}_nand0 B [lindex $cover 1]
+    rewire ${group}_nand0 Y eco_id_first_set
+    rewire ${group}_inv0 A [lindex $cover 2]
+    rewire ${group}_inv0 Y eco_id_last_set
+    rewire ${group}_nor0 A eco_id_first_set
+    rewire ${group}_nor0 B eco_id_last_set
+    rewire ${group}_nor0 Y eco_id_selected
+    set selected eco_id_selected
+    rewire ${group}_inv1 A eco_id_selected
+    rewire ${group}_inv1 Y eco_id_not_selected
+  }
+  default { error "metal eco: word 0 needs [llength $cover] terms of the read decode" }
+}
+set not_selected eco_id_not_selected
 rewire ${group}_select A1 $read_data_0
-rewire ${group}_select A2 eco_id_not_selected
+rewire ${group}_select A2 $not_selected
 rewire ${group}_select Y eco_read_data_0
 rewire $data_register_0 D eco_read_data_0
 
-rewire ${other_group}_inv0 A eco_id_not_selected
-rewire ${other_group}_inv0 Y eco_id_selected
-rewire ${other_group}_select A1 eco_id_selected
+rewire ${other_group}_select A1 $selected
 rewire ${other_group}_select A2 $fabric_running
 rewire ${other_group}_select B1 $read_data_1
 rewire ${other_group}_select B2 ${other_group}_high
