@@ -214,11 +214,11 @@ domain and at most 1,000 flops long.
 ============================ ========== =========== =================================
 bits                         chains of  chains      flops a chain
 ============================ ========== =========== =================================
-``[6k +: 6]`` for tile *k*   tiles      6 each      460
-``[24 +: 14]``               ingress    14          911 or 912
-``[38 +: 10]``               top        10 on       785 or 786
+``[6k +: 6]`` for tile *k*   tiles      6 each      462 or 463
+``[24 +: 14]``               ingress    14          914 or 915
+``[38 +: 10]``               top        10 on       789
                                         ``clk``
-``[48]``                     top        1 on        169
+``[48]``                     top        1 on        172
                                         ``fclk``
 ============================ ========== =========== =================================
 

@@ -589,13 +589,13 @@ one partition instance and one clock domain.
 =============== ================ =========== =========================
 bits            chains of        clock       flops a chain
 =============== ================ =========== =========================
-``[5:0]``       ``u_tile0``      ``clk``     459 or 460
-``[11:6]``      ``u_tile1``      ``clk``     459 or 460
-``[17:12]``     ``u_tile2``      ``clk``     459 or 460
-``[23:18]``     ``u_tile3``      ``clk``     459 or 460
+``[5:0]``       ``u_tile0``      ``clk``     462 or 463
+``[11:6]``      ``u_tile1``      ``clk``     462 or 463
+``[17:12]``     ``u_tile2``      ``clk``     462 or 463
+``[23:18]``     ``u_tile3``      ``clk``     462 or 463
 ``[37:24]``     ``u_ingress``    ``clk``     at most 1,000
-``[47:38]``     top              ``clk``     785 or 786
-``[48]``        top              ``fclk``    169
+``[47:38]``     top              ``clk``     789
+``[48]``        top              ``fclk``    172
 =============== ================ =========== =========================
 
 Tile *k* has bits ``[6k +: 6]``. The lengths of the tile and top chains are

@@ -1417,16 +1417,16 @@ level            chains       top ``scan_in`` bits    flops a chain, measured
 ``u_tile2``      6            ``[17:12]``             462 or 463
 ``u_tile3``      6            ``[23:18]``             462 or 463
 ``u_ingress``    14           ``[37:24]``             914 or 915
-top, ``clk``     10           ``[47:38]``             788 or 789
-top, ``fclk``    1            ``[48]``                169
+top, ``clk``     10           ``[47:38]``             789
+top, ``fclk``    1            ``[48]``                172
 ================ ============ ======================= ================================
 
 Tile *k* uses bits ``[6k +: 6]``, the ingress ``[24 +: 14]``, the top's ``clk``
 chains ``[38 +: 10]`` and its ``fclk`` chain bit 48, 49 bits in all.
 ``scan_out`` uses the same bit numbers. The chain lengths are those of the
-floorplan check on the placed levels of release 1.3 (run 31), spare flops
-included. The ingress's 12,767 flops and 33 spare flops over 14 chains come
-to 914 or 915 a chain, under the limit.
+scan stitching of release 1.3 (run 33), spare flops included. The
+ingress's 12,775 flops and 33 spare flops over 14 chains come to 914 or 915
+a chain, under the limit.
 
 Each enabled register bank goes through ``mfm_clock_gate``, with ``scan_en`` on
 its test enable. The SRAM wrappers hold the macros' chip enable low in
