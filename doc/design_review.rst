@@ -6,11 +6,12 @@ The plan was reviewed before design work, against the requirements and the
 plan alone, and then fixed. The review worked concrete cases through it step
 by step, recomputed its budgets and reported only the faults that it could
 show with a failing case. The first review gave R1 to R9, and a second review of the changed plan
-gave S1 to S4. D1 to D4 are faults found in the built design since, by the
+gave S1 to S4. D1 to D7 are faults found in the built design since, by the
 testbench and the layout flow. C1 and C2 trace the two throughput shortfalls
 to their causes, C3 the port budgets across the partition boundary and C4 the
-top's hold cells. P1 and P2 come from the power work of release 1.2, and M1 to M5
-and H1 from the spare cells and the metal-only ECO of release 1.3. The fixes are part of *Dosso-MFM specification*
+top's hold cells. P1 and P2 come from the power work of release 1.2, M1 to M5
+and H1 from the spare cells and the metal-only ECO, and D5 to D7 and H2 from
+the work of release 1.3. The fixes are part of *Dosso-MFM specification*
 and *Dosso-MFM interface*.
 
 Bench runs are named by their plusarg (``test=NAME``), and FIGURE lines are the
@@ -219,6 +220,42 @@ in the run table.
      - Flow check: scan stitching at global placement fails a level whose
        chains would exceed 1,000 flops (run 06), the floorplan check of chain
        lengths, and the scan shift test through every chain.
+   * - D5
+     - The block stopped for good when a word of a context's map after next
+       stood in a lane ahead of a word of the other context's ended map. The
+       word ahead could issue only once the held map's successor drained,
+       that successor ended after the other context's map and so left after
+       it, and that map's word could not pass.
+     - high
+     - A lane that takes a word two maps ahead of its context's current map
+       holds ``ready`` low until the held map drains, so no word queues
+       behind it (*Dosso-MFM interface*, section Map boundaries). Fixed.
+     - ``make regress-bench``, map order: the case and three variants pass,
+       and fail without the change (no map after the held one streamed
+       within 5,000 cycles).
+   * - D6
+     - Counter reads around a core reset could return counts that never
+       existed. The reset cleared every set bit of a Gray counter on one
+       edge, the bits crossed apart, and an ``fclk`` edge between them read
+       a mixture (``MAPS`` at 341 read as 300).
+     - medium
+     - The counters clear four ``clk`` edges after the core reset, and the
+       register block reads them as 0 from the synchronized reset until
+       three ``fclk`` cycles after its release (*Dosso-MFM specification*,
+       section Crossings under reset). Fixed.
+     - ``make regress-bench``, count crossing: 300 trials a seed with each
+       bit delayed by its own 0 to 1.25 ns, no mixed read; without the change
+       74 mixed reads in 300 trials.
+   * - D7
+     - The ingress's clock gates stood a mean of 100 um from the registers
+       that they clock, and one gated branch came about 30 ps after the rest.
+       The top balances its tree to the ingress's view, so the clock spread
+       over both levels by 100.8 ps against 100 ps.
+     - medium
+     - Each ingress clock gate is moved to the centroid of its registers
+       before the tree is built. The view's clock tree paths are 222 to 289
+       ps and the spread over both levels is 69.1 ps. Fixed.
+     - The top's finishing stage's insertion check, and sign-off clocks.
    * - C1
      - The near-limit figure was 777 with seed 1, and tile 0 was said to hold
        entries 3.7 buckets from home, about three times what uniform hashing
@@ -420,8 +457,18 @@ in the run table.
        request outputs 2.4 to 3.0 ps late. A view of a routed level is now
        timed on parasitics that openroad extracts from its DEF as sign-off
        does, which leaves 0.8 to 1.3 ps between view and flat timing on
-       those paths, and the top repairs hold to 5 ps. The top now has 366
-       hold buffers, with the spare groups in place.
+       those paths, and the top repairs hold to 5 ps. The top had 366
+       hold buffers in run 32, with the spare groups in place.
      - Run 31: the five worst ingress-to-spine hold paths timed against the
        old and new views and flat, the top rebuilt at 5 ps, and flat timing
        of every design in run 32.
+   * - H2
+     - Flat hold at FF failed by 10.0 ps on two scan input ports of the top
+       (release 1.3's candidate). Flat timing counts the input delays from
+       the mean clock arrival of every register, the partitions' included,
+       and the top's own constraints from the top's registers, 10 ps later.
+     - medium
+     - The top's hold repair gives the ports that end on top registers 15 ps
+       more hold in its own session. The constraints stay as they are.
+     - Run 33: flat timing of the base design at FF reads +4.1 ps of hold
+       in the functional mode and +1.8 ps in shift.
