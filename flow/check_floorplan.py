@@ -372,11 +372,23 @@ def main():
     spare_flops = {members.get("flop") for members in groups.values()}
     if groups and not gates:
         faults.append("the spare flops have no clock gate (spare_gate_*)")
+    def from_spare_flop(net):
+        """The net carries a spare flop's QN through the repair's buffers and inverter pairs."""
+        inverted = False
+        for _ in range(64):
+            inst, pin = driver(net)
+            if inst in spare_flops and pin == "QN":
+                return not inverted
+            if not inst or inst == "PIN" or not components[inst]["master"].startswith(("BUF", "INV")):
+                return False
+            inverted ^= components[inst]["master"].startswith("INV")
+            net = net_of(inst, "A")
+        return False
+
     for gate in gates:
-        closers = [inst for inst, pin in nets.get(net_of(gate, "ENA"), {"pins": []})["pins"] if pin == "QN"]
         if not components[gate]["master"].startswith("ICG") or components[gate]["status"] != "FIXED":
             faults.append(f"{gate} is not a fixed clock gate")
-        if not closers or closers[0] not in spare_flops:
+        if not from_spare_flop(net_of(gate, "ENA")):
             faults.append(f"{gate}'s enable is not a spare flop's QN")
         if not from_port(net_of(gate, "SE"), "scan_en"):
             faults.append(f"{gate} does not open in scan shift")
