@@ -44,6 +44,11 @@ set setup_margin 10
 set routing_adjustment 0.25
 set hold_margin 5
 
+# Each port keeps its buffer at the pin. Without it setup repair took the
+# buffer off lane 2's context bit and left 18.7 fF of wire at the pin, and
+# the top's path to it took 672.6 ps against the port's 640 ps share.
+set keep_port_buffers 1
+
 # scan_en reaches every one of the strip's 12,800 flops and is held by case
 # analysis, so its tree gets electrical repair with that lifted. Without it
 # the SE pins of one lane reached 417 ps at SS, against the 320 ps limit.

@@ -9,6 +9,20 @@ source flow/common/checks.tcl
 if {[info exists kept_cells]} { unset_dont_touch [get_cells $kept_cells] }
 buffer_ports
 if {[info exists kept_cells]} { set_dont_touch [get_cells $kept_cells] }
+# A level with keep_port_buffers 1 keeps each port's buffer at its pin: the
+# net between them is held, so that later repair neither drops the buffer
+# nor moves the pin's load inward, and the level above sees one buffer.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set held_port_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} { lappend held_port_nets [$net getName] }
+  }
+  set_dont_touch [get_nets $held_port_nets]
+  puts "place: [llength $held_port_nets] port nets held at their buffers"
+}
 estimate_parasitics -placement
 held_port_repair
 detailed_placement
