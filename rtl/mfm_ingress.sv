@@ -329,6 +329,7 @@ module mfm_ingress
   ) u_map (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .fresh_valid         (fresh_valid),
     .fresh_ctx           (fresh_ctx),
     .fresh_epoch         (fresh_epoch),

@@ -11,6 +11,7 @@ module mfm_ingress_map
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   // lanes
   input  logic [3:0]             fresh_valid,
@@ -463,15 +464,31 @@ module mfm_ingress_map
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      accept_sum <= '0;
-      accept_received <= '0;
       accept_end <= '0;
       accept_epoch <= '0;
     end else begin
-      accept_received <= accept_received_next;
-      accept_sum <= accept_sum_next;
       accept_end <= accept_end_next;
       accept_epoch <= fresh_epoch;
+    end
+  end
+
+  // The counts of accepted entries move only with a captured word, so they
+  // have a clock gate of their own; the sums of the descriptors' counts are
+  // clocked with the rare counts below.
+  logic received_clk;
+
+  mfm_clock_gate u_received_gate (
+    .clk       (clk),
+    .enable    (reset | (|fresh_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (received_clk)
+  );
+
+  always_ff @(posedge received_clk) begin
+    if (reset) begin
+      accept_received <= '0;
+    end else begin
+      accept_received <= accept_received_next;
     end
   end
 
@@ -590,9 +607,6 @@ module mfm_ingress_map
       below_limit <= '1;
       at_limit <= '0;
       in_flight <= '0;
-      missed_out <= '0;
-      move_inserts <= '0;
-      missed_pending <= '0;
       quiet_early <= '0;
       quiet_late <= '0;
       old_quiet_early <= '0;
@@ -606,11 +620,6 @@ module mfm_ingress_map
         for (int side = 0; side < 2; side++) begin
           in_flight[ctx][side] <= in_flight[ctx][side] + 7'(flight_up[ctx][side]) - 7'(flight_down[ctx][side]);
         end
-        missed_out[ctx] <= missed_out[ctx] + 6'(missed_up[ctx])
-                         - 6'({beat_valid & beat_missed & (beat_ctx == 1'(ctx))});
-        move_inserts[ctx] <= move_inserts[ctx] + 7'(move_up[ctx]) - 7'(move_down[ctx]);
-        missed_pending[ctx] <= missed_pending[ctx] + 5'({beat_valid & beat_missed & (beat_ctx == 1'(ctx))})
-                             - 5'(event_missed_left[ctx]);
         quiet_early[ctx] <= (in_flight[ctx] == '0) & (missed_out[ctx] == '0);
         quiet_late[ctx] <= quiet_early[ctx];
         old_quiet_early[ctx] <= in_flight[ctx][~region[ctx]] == '0;
@@ -644,6 +653,37 @@ module mfm_ingress_map
           room_history[ctx] <= {room_history[ctx][2:0], room[ctx]};
           overflow[ctx] <= overflow[ctx] | event_drop[ctx] | dropped_result[ctx];
         end
+      end
+    end
+  end
+
+
+  // The descriptor sums move only with a descriptor, and the missed entries
+  // and move inserts rarely: one clock gate opens on any of those events.
+  logic rare_clk;
+
+  mfm_clock_gate u_rare_gate (
+    .clk       (clk),
+    .enable    (reset | desc_fresh | (|missed_up) | (beat_valid & beat_missed) | (|move_up) | (|move_down)
+                | (|event_missed_left)),
+    .scan_en   (scan_en),
+    .gated_clk (rare_clk)
+  );
+
+  always_ff @(posedge rare_clk) begin
+    if (reset) begin
+      accept_sum <= '0;
+      missed_out <= '0;
+      move_inserts <= '0;
+      missed_pending <= '0;
+    end else begin
+      accept_sum <= accept_sum_next;
+      for (int ctx = 0; ctx < 2; ctx++) begin
+        missed_out[ctx] <= missed_out[ctx] + 6'(missed_up[ctx])
+                         - 6'({beat_valid & beat_missed & (beat_ctx == 1'(ctx))});
+        move_inserts[ctx] <= move_inserts[ctx] + 7'(move_up[ctx]) - 7'(move_down[ctx]);
+        missed_pending[ctx] <= missed_pending[ctx] + 5'({beat_valid & beat_missed & (beat_ctx == 1'(ctx))})
+                             - 5'(event_missed_left[ctx]);
       end
     end
   end
