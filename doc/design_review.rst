@@ -6,11 +6,11 @@ The plan was reviewed before design work, against the requirements and the
 plan alone, and then fixed. The review worked concrete cases through it step
 by step, recomputed its budgets and reported only the faults that it could
 show with a failing case. The first review gave R1 to R9, and a second review of the changed plan
-gave S1 to S4. D1 to D7 are faults found in the built design since, by the
+gave S1 to S4. D1 to D8 are faults found in the built design since, by the
 testbench and the layout flow. C1 and C2 trace the two throughput shortfalls
 to their causes, C3 the port budgets across the partition boundary and C4 the
-top's hold cells. P1 and P2 come from the power work of release 1.2, M1 to M5
-and H1 from the spare cells and the metal-only ECO, and D5 to D7 and H2 from
+top's hold cells. P1 to P3 come from the power work of releases 1.2 and 1.3, M1 to M5
+and H1 from the spare cells and the metal-only ECO, and D5 to D8 and H2 from
 the work of release 1.3. The fixes are part of *Dosso-MFM specification*
 and *Dosso-MFM interface*.
 
@@ -256,6 +256,17 @@ in the run table.
        before the tree is built. The view's clock tree paths are 222 to 289
        ps and the spread over both levels is 69.1 ps. Fixed.
      - The top's finishing stage's insertion check, and sign-off clocks.
+   * - D8
+     - Setup repair at placement took the port buffer off the ingress's lane
+       2 context bit, which the lane rule takes into ``ready``. It left a
+       rebuffer 18.7 fF of wire from the pin, and the top's path to the pin
+       took 672.6 ps against the lanes' 640 ps share.
+     - medium
+     - The ingress holds the net between each port and its buffer
+       (``keep_port_buffers``). The pin reads 1.32 fF and the lanes keep at
+       least +15.1 ps of their share on the flow's netlists. Fixed; not yet
+       in a whole sign-off run.
+     - ``make port-budgets``, run 34.
    * - C1
      - The near-limit figure was 777 with seed 1, and tile 0 was said to hold
        entries 3.7 buckets from home, about three times what uniform hashing
@@ -374,6 +385,21 @@ in the run table.
      - Run 29: the ingress's five worst setup paths with their launch and
        capture clock arrivals in releases 1.1 and 1.2, the tile's gate
        enables and macro clocks, and flat timing of the built design.
+   * - P3
+     - The lane stall's mend took the ingress from 8.97 to 9.30 mW and the
+       block to 75.28 mW, over its 75 mW goal. The new rule's own logic draws
+       little: the whole map unit's combinational logic draws 0.075 mW. The
+       map unit's counts ran on the ungated clock, though the descriptor
+       sums and the missed-entry and move-insert counts seldom change.
+     - high
+     - Two clock gates clock them: one opens on a captured word, the other
+       on a descriptor or a rare count's event. The ingress draws 8.981 mW
+       with +52.0 ps of setup, and the top's clock spreads over both levels
+       by 66.7 ps. Five gates, with the busy bank counts and requests in
+       flight behind gates of their own, took 400 more clock buffers and
+       spread the clock by 104.6 ps. Open: the base block sums to
+       74.996 mW, and the ECO tops drew about 0.03 mW more in run 33.
+     - Sign-off power and slack of each level, run 34.
    * - M1
      - A metal-only change cannot add a register, so a change that needs one
        relies on a spare flop within reach of the logic, clocked and on a

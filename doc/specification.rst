@@ -1383,6 +1383,18 @@ Release 1.3 adds the spare groups, whose own cells draw under 2 uW at any
 level. The tile's 0.05 mW more comes from its layout, a longer clock tree and
 more hold buffers, and the ingress's 0.11 mW less too (run 32).
 
+The release 1.3 column is run 32, before the lane stall's mend. The mend's
+build drew 9.30 mW in the ingress and 75.28 mW for the block (run 33).
+In the ingress's map unit, two clock gates now clock the counts that seldom
+move:
+
+* the accepted-entry counts, behind a gate that any captured word opens;
+* the descriptor sums with the missed-entry and move-insert counts, behind a
+  gate that any of their events opens.
+
+With the ingress's port buffers kept, that layout draws 8.98 mW, and its
+top's own cells draw 3.55 mW (run 34).
+
 SLVT cells are at most 32% of all cells, and LVT is not restricted. The built
 design uses LVT cells only.
 

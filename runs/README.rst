@@ -43,6 +43,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 31   all levels   spares, metal ECO     +44.3     0         +0.04      -         0    -              `31-spares-and-metal-eco.rst`_
 32   all levels   release run, flat     +44.3     0         +0.04      -         0    -              `32-release-1.3.rst`_
 33   all levels   release run, power    +38.0     0         +4.1       -         0    -              `33-release-1.3-retry.rst`_
+34   mfm_ingress  power, port buffers   +52.0     0         +7.6       -         0    -              `34-ingress-power.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -78,3 +79,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _31-spares-and-metal-eco.rst: 31-spares-and-metal-eco.rst
 .. _32-release-1.3.rst: 32-release-1.3.rst
 .. _33-release-1.3-retry.rst: 33-release-1.3-retry.rst
+.. _34-ingress-power.rst: 34-ingress-power.rst
