@@ -14,3 +14,10 @@ set hold_repair_options {}
 if {[info exists hold_padding] && !$hold_padding} {
   set hold_repair_options {-hold_missed_only}
 }
+
+# Timing-driven placement and setup repair by default buy slack beyond the
+# margin with area and power. A level sets spend_slack 1 to give that slack
+# back to area and power.
+if {[info exists spend_slack] && $spend_slack} {
+  set_opt_config -spend_slack 1
+}
