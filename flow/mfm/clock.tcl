@@ -8,8 +8,12 @@ set_cts_config -apply_ndr half
 
 # The builder takes each partition's clock pin as a sink with the latency of
 # its timing view, so that the partition's registers line up with the top's.
+# The leaves aim at a slew of 45 ps at the registers, against the 32.6 ps
+# that the libraries give, as in the ingress: with that and the slack given
+# back to power the tree took 545 buffers, against 600, and the top's own
+# cells drew 3.506 mW against 3.548 (run 35).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 40 -sink_clustering_size 24
+  -max_skew 40 -sink_clustering_size 24 -max_slew 45
 
 # Insertion delay and skew over both levels. The derates that the check
 # takes off come back with the constraints, which the stage reads again.

@@ -83,6 +83,9 @@ set input_hold_extra 15
 # delay cells.
 set hold_padding 0
 
+# Slack beyond the setup margin goes back to area and power.
+set spend_slack 1
+
 # No sign-off limit asks for crosstalk repair, and on the nets over the
 # partitions it filled the spine with buffers.
 set noise_repair 0

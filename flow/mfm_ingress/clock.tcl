@@ -35,6 +35,10 @@ puts "clock: $moved_gates clock gates moved to their registers"
 # tile's: at 50 ps the registers spread over 29 ps, at 20 ps over 16 ps.
 # Below the root the tree takes BUFx4f and BUFx6f only. Most of its buffers
 # sit behind clock gates, and with BUFx8 and BUFx12f as well the tree drew
-# about 10% more power on the workload, for about the same skew.
+# about 10% more power on the workload, for about the same skew. The leaves
+# aim at a slew of 45 ps at the registers, against the 32.6 ps that the
+# libraries give: the tree then takes 1,259 buffers, against 1,545, and the
+# strip drew 8.914 mW against 8.946 (run 35). The sign-off limit on clock
+# pin slew is 60 ps at the typical corner.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-  -max_skew 20 -sink_clustering_size 24
+  -max_skew 20 -sink_clustering_size 24 -max_slew 45

@@ -44,6 +44,13 @@ set setup_margin 10
 set routing_adjustment 0.25
 set hold_margin 5
 
+# Hold repair pads only the ends that miss the margin, and slack beyond the
+# setup margin goes back to area and power. Padding ends that met the margin
+# and buying slack beyond it took 4,530 hold cells and 0.20 mW, against
+# 2,709 and 0.14 mW without (run 35).
+set hold_padding 0
+set spend_slack 1
+
 # Each port keeps its buffer at the pin. Without it setup repair took the
 # buffer off lane 2's context bit and left 18.7 fF of wire at the pin, and
 # the top's path to it took 672.6 ps against the port's 640 ps share.
