@@ -21,3 +21,26 @@ if {[info exists hold_padding] && !$hold_padding} {
 if {[info exists spend_slack] && $spend_slack} {
   set_opt_config -spend_slack 1
 }
+
+# Options that only the layout tool's own commands take. The flow's scripts
+# ask these procs for them, so that a tool without them gets none.
+
+# Clock tree: the bound on skew (ps), without which the builder spends skew
+# on timing, and the slew at the registers that the leaves aim at (ps;
+# empty for the libraries' own aim).
+proc clock_tree_limits {skew {leaf_slew {}}} {
+  set options [list -max_skew $skew]
+  if {$leaf_slew ne ""} { lappend options -max_slew $leaf_slew }
+  return $options
+}
+
+# Global placement draws from a fixed seed, so that runs repeat.
+proc placement_seed {} {
+  return {-random_seed 1}
+}
+
+# Taps: rows lower than this (um) get none, as rows narrower than the
+# width that tapcell takes.
+proc tap_row_height {height} {
+  return [list -row_min_height $height]
+}
