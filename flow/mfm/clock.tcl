@@ -13,7 +13,7 @@ set_cts_config -apply_ndr half
 # back to power the tree took 545 buffers, against 600, and the top's own
 # cells drew 3.506 mW against 3.548 (run 35).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 40 -sink_clustering_size 24 -max_slew 45
+  -sink_clustering_size 24 {*}[clock_tree_limits 40 45]
 
 # Insertion delay and skew over both levels. The derates that the check
 # takes off come back with the constraints, which the stage reads again.

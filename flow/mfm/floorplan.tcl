@@ -82,7 +82,7 @@ set_dont_touch [get_cells $kept_cells]
 # The top's cells go only into the spine, the east strip and the channels:
 # rows are cut under the partitions, and blockages keep a halo round them.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 2.16 -row_min_height 2.16
+  -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 2.16 {*}[tap_row_height 2.16]
 foreach inst [concat $ingress $tiles] {
   set box [$inst getBBox]
   create_blockage -region [list \

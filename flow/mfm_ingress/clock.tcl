@@ -41,4 +41,4 @@ puts "clock: $moved_gates clock gates moved to their registers"
 # strip drew 8.914 mW against 8.946 (run 35). The sign-off limit on clock
 # pin slew is 60 ps at the typical corner.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-  -max_skew 20 -sink_clustering_size 24 -max_slew 45
+  -sink_clustering_size 24 {*}[clock_tree_limits 20 45]

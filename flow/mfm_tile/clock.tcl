@@ -10,7 +10,7 @@ set_cts_config -apply_ndr half
 # sit behind clock gates, and with BUFx8 and BUFx12f as well the tree drew
 # about 10% more power on the workload, for about the same skew.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-  -max_skew 50 -sink_clustering_size 24
+  -sink_clustering_size 24 {*}[clock_tree_limits 50]
 
 # The tree builder gives each SRAM a leaf of its own under the registers'
 # trunk and pads it to their latency. The SRAM clock pins stand 25 to 65 um

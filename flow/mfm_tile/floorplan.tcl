@@ -55,7 +55,7 @@ foreach inst [list $value $key $meta] { $inst setPlacementStatus FIRM }
 # Taps, with rows cut around the SRAMs. The halo keeps the pin channel and
 # the slivers beside the SRAMs free of rows.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 2.16 -row_min_height 2.16
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 2.16 {*}[tap_row_height 2.16]
 set column_right [expr {$key_left + $sram_width}]
 
 # Power grid: M1 rails with M2 follow-pins, M5 and M6 straps, and the M6

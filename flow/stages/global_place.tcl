@@ -5,7 +5,7 @@ source flow/common/reports.tcl
 source flow/common/checks.tcl
 
 # first placement, for the chains
-global_placement -density $place_density -random_seed 1 -skip_io
+global_placement -density $place_density {*}[placement_seed] -skip_io
 source flow/common/scan_stitch.tcl
 global_connect
 
@@ -15,9 +15,9 @@ global_connect
 # aims.
 if {[file exists flow/$design/pin_order.tcl]} {
   source flow/$design/pin_order.tcl
-  global_placement -density $place_density -random_seed 1 -incremental -timing_driven
+  global_placement -density $place_density {*}[placement_seed] -incremental -timing_driven
 } else {
-  global_placement -density $place_density -random_seed 1 -skip_io -incremental -timing_driven
+  global_placement -density $place_density {*}[placement_seed] -skip_io -incremental -timing_driven
 }
 
 # gate checks
