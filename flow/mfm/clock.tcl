@@ -11,7 +11,7 @@ set_cts_config -apply_ndr half
 # The leaves aim at a slew of 45 ps at the registers, against the 32.6 ps
 # that the libraries give, as in the ingress: with that and the slack given
 # back to power the tree took 545 buffers, against 600, and the top's own
-# cells drew 3.506 mW against 3.548 (run 35).
+# cells drew 3.506 mW against 3.548, both on run 34's ingress (run 35).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_size 24 {*}[clock_tree_limits 40 45]
 
