@@ -393,13 +393,16 @@ in the run table.
        sums and the missed-entry and move-insert counts seldom change.
      - high
      - Two clock gates clock them: one opens on a captured word, the other
-       on a descriptor or a rare count's event. The ingress draws 8.981 mW
-       with +52.0 ps of setup, and the top's clock spreads over both levels
-       by 66.7 ps. Five gates, with the busy bank counts and requests in
-       flight behind gates of their own, took 400 more clock buffers and
-       spread the clock by 104.6 ps. Open: the base block sums to
-       74.996 mW, and the ECO tops drew about 0.03 mW more in run 33.
-     - Sign-off power and slack of each level, run 34.
+       on a descriptor or a rare count's event (8.981 mW, run 34). Five
+       gates, with the busy bank counts and requests in flight behind gates
+       of their own, took 400 more clock buffers and spread the clock over
+       both levels by 104.6 ps. The ingress and the top also give the slack
+       beyond their setup margins back to power, their clock trees' leaves
+       aim at 45 ps, and the ingress pads only the hold ends that miss its
+       margin: the ingress draws 8.914 mW, and the block 74.916 mW, the ECO
+       design 74.949 mW and the revised design 74.949 mW.
+     - Sign-off power of each configuration, run 35 (probes in run 34
+       and run 35).
    * - M1
      - A metal-only change cannot add a register, so a change that needs one
        relies on a spare flop within reach of the logic, clocked and on a

@@ -1375,25 +1375,23 @@ cells' power comes from the workload's activity on the final netlist.
 level             release 1.1   release 1.2   release 1.3   where
 ================  ============  ============  ============  ========================
 ``mfm_tile``      17.70 mW      15.57 mW      15.62 mW      sign-off power
-``mfm_ingress``   9.25 mW       9.08 mW       8.97 mW       sign-off power
+``mfm_ingress``   9.25 mW       9.08 mW       8.91 mW       sign-off power
 ``mfm``, in all   83.51 mW      74.89 mW      74.92 mW      sign-off power
 ================  ============  ============  ============  ========================
 
 Release 1.3 adds the spare groups, whose own cells draw under 2 uW at any
-level. The tile's 0.05 mW more comes from its layout, a longer clock tree and
-more hold buffers, and the ingress's 0.11 mW less too (run 32).
-
-The release 1.3 column is run 32, before the lane stall's mend. The mend's
-build drew 9.30 mW in the ingress and 75.28 mW for the block (run 33).
-In the ingress's map unit, two clock gates now clock the counts that seldom
-move:
+level. In the ingress's map unit, two clock gates clock the counts that
+seldom move:
 
 * the accepted-entry counts, behind a gate that any captured word opens;
 * the descriptor sums with the missed-entry and move-insert counts, behind a
   gate that any of their events opens.
 
-With the ingress's port buffers kept, that layout draws 8.98 mW, and its
-top's own cells draw 3.55 mW (run 34).
+The ingress and the top give the slack beyond their setup margins back to
+area and power, and the leaves of their clock trees aim at a slew of 45 ps
+at the registers, against the libraries' 32.6 ps. The ingress's hold repair
+pads only the ends that miss its margin. The release 1.3 column is run 35,
+in which the top's own cells draw 3.54 mW.
 
 SLVT cells are at most 32% of all cells, and LVT is not restricted. The built
 design uses LVT cells only.

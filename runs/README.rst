@@ -44,6 +44,7 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 32   all levels   release run, flat     +44.3     0         +0.04      -         0    -              `32-release-1.3.rst`_
 33   all levels   release run, power    +38.0     0         +4.1       -         0    -              `33-release-1.3-retry.rst`_
 34   mfm_ingress  power, port buffers   +52.0     0         +7.6       -         0    -              `34-ingress-power.rst`_
+35   all levels   release, empty build  +46.4     0         +1.7       -         0    -              `35-release-1.3.rst`_
 ===  ===========  ====================  ========  ========  =========  ========  ===  =============  =============================
 
 .. _01-flow-bring-up.rst: 01-flow-bring-up.rst
@@ -80,3 +81,4 @@ run  level        stage reached         WNS (ps)  TNS (ps)  hold (ps)  overflow 
 .. _32-release-1.3.rst: 32-release-1.3.rst
 .. _33-release-1.3-retry.rst: 33-release-1.3-retry.rst
 .. _34-ingress-power.rst: 34-ingress-power.rst
+.. _35-release-1.3.rst: 35-release-1.3.rst
